@@ -1,0 +1,529 @@
+..
+   ==========================================================================
+   plan.rst : Bussum-SRCH specification and implementation plan
+   ==========================================================================
+
+==============================
+Bussum-SRCH specification
+==============================
+
+1 Design
+========
+
+Bussum-SRCH (``srch``) is the WCDMA cell-search and path-search engine of a
+drive-test scanner receiver. It takes 4-bit I/Q samples at two samples per chip
+on the front end's 7.68 MHz clock and runs the three-step cell search on a
+75 MHz core clock: slot timing from the primary synchronization code (PSC), code
+group and frame timing from the secondary synchronization codes (SSC), then
+verification of the group's eight primary scrambling codes and a path search of
+each verified cell over a 128-position delay window. Configuration and reports
+travel as packets on two 32-bit AXI4-Stream links, specified in the interface
+specification (doc/interface.rst).
+
+The block is one flat level, ``srch``, in sky130hd with nine
+sky130_sram_2kbyte_1rw1r_32x512_8 macros and about 36,000 standard cells. Two
+revisions are built from one repository in one outline with the same pins. The
+base revision is the first customer build. The final revision adds
+second-antenna pilot detection and is implemented in the base outline.
+
+The sizing parameter ``DESP_PER_GEN`` is the number of despreaders fed by each
+of the eight scrambling-code generators. Its planned value is 8. Section 10
+gives the rule by which it is set.
+
+2 Search function
+=================
+
+This section defines the search exactly. The reference model (model/) and the
+RTL implement it bit for bit, and every report field follows from it.
+
+2.1 Samples and time base
+-------------------------
+
+A sample is r = I + jQ with I and Q in -8 to 7. The core numbers the samples it
+takes from the FIFO as n = 0, 1, 2 and so on from the last reset, and the time
+base is hc(n) = n mod 76,800. Sample n is written r(n). A chip is two samples.
+
+2.2 Step 1: slot timing
+-----------------------
+
+The PSC is c_k = a(k mod 16) x b(floor(k / 16)) for k = 0 to 255, with
+
+* a = (1, 1, 1, 1, 1, 1, -1, -1, 1, -1, 1, -1, 1, -1, -1, 1)
+* b = (1, 1, 1, -1, -1, 1, -1, -1, 1, 1, 1, -1, 1, -1, 1, 1)
+
+which is the 3GPP TS 25.213 section 5.2.3.1 sequence without its (1 + j)
+factor. The matched filter gives, at every sample n,
+
+* Y(n) = sum over k of c_k x r(n - 510 + 2k)
+* E(n) = Re(Y)^2 + Im(Y)^2 (25 bits)
+
+The chip position of sample n is j(n) = ((hc(n) - 510) mod 5,120) >> 1, so the
+slot that the filter sees at n begins at sample n - 510. The slot energy of
+position j pairs the sample n0 with (hc(n0) - 510) mod 5,120 = 2 j and the one
+after it:
+
+* e(j) = min(65,535, (E(n0) + E(n0 + 1)) >> psc_shift)
+
+Step 1 starts at the first sample after the SEARCH with j = 0 and (hc - 510)
+even, and accumulates psc_slots slots of 2,560 positions. The first slot
+writes A(j) = e(j), and each later slot A(j) = min(65,535, A(j) + e(j)).
+
+The peak picker then scans j = 0 to 2,559 once, in order, with a list L of at
+most eight entries (position, value) and the exclusion distance Z = psc_excl.
+The distance of two positions is the circular one, min(|p - q|, 2,560 - |p - q|).
+For each j with value v = A(j):
+
+1. C is the set of entries of L within distance Z of j.
+2. If C is not empty, (j, v) replaces every entry of C when v is greater than
+   each of their values. Otherwise nothing changes.
+3. If C is empty and L holds fewer than eight entries, (j, v) is added.
+4. If C is empty and L is full, (j, v) replaces the entry with the smallest
+   value (among equal values the one with the lowest position) when v is
+   greater than that value.
+
+The eight candidates are L in order of decreasing value, equal values in
+increasing position. The pick must end before the next time-base slot boundary,
+which is at least 4,611 samples after the last slot.
+
+2.3 Step 2: code group and frame timing
+---------------------------------------
+
+Step 2 starts at S, the first sample after step 1 with hc(S) mod 5,120 = 0. For
+candidate c at position j_c, a window begins at every sample s0 = S + 5,120 m +
+2 j_c for m = 0 to 15 ssc_frames - 1. The window's time-base slot is
+q = floor(hc(s0) / 5,120), and its chip values are
+
+* x_i = r(s0 + 2i) + r(s0 + 2i + 1) for i = 0 to 255
+
+The SSC pattern is z_i = zb(floor(i / 16)) x bb(i mod 16), with
+bb = (a_1 to a_8, -a_9 to -a_16) and zb = (1, 1, 1, -1, 1, 1, -1, -1, 1, -1, 1,
+-1, -1, -1, -1, -1). Each window gives 16 block sums and a 16-point Hadamard
+transform:
+
+* B_b = sum over i = 16 b to 16 b + 15 of z_i x x_i, for b = 0 to 15
+* Y_k = sum over b of (-1)^popcount(k AND b) x B_b, for k = 0 to 15 (SSC k + 1)
+* e_k = min(65,535, (Re(Y_k)^2 + Im(Y_k)^2) >> ssc_shift)
+
+The windows of the first 15 slots write A(c, q, k) = e_k, and later ones
+A(c, q, k) = min(65,535, A(c, q, k) + e_k).
+
+The comma-free decoder then forms, for each candidate, group g = 0 to 63 and
+shift s = 0 to 14,
+
+* M(c, g, s) = sum over q = 0 to 14 of A(c, q, SSC(g, (q - s) mod 15) - 1)
+
+where SSC(g, t) is the SSC number of slot t in group g from 3GPP TS 25.213
+Table 4 (model/tables.py holds it). The hypothesis of candidate c is the (g, s)
+with the largest M, visited in order of g and then s with a strictly greater
+value needed to replace. Its frame timing is T_c = 5,120 s + 2 j_c.
+
+2.4 Buffer capture
+------------------
+
+A capture stores 4,096 consecutive samples, buffer sample 0 being the one whose
+time base equals the start time B. It also sums the sample power
+
+* P = sum over the 4,096 samples of I^2 + Q^2 (20 bits)
+
+Every dwell reads this buffer. A capture runs only with the generator bank idle
+and the job queue empty, and dwells dispatch only with a valid capture.
+
+2.5 Scrambling code generation
+------------------------------
+
+The downlink code n follows 3GPP TS 25.213 section 5.2.2. The x and y
+sequences have the states X(i) and Y(i), whose bit b is x(i + b) and y(i + b).
+They start at X(0) = 0x00001 and Y(0) = 0x3FFFF, and one step makes
+
+* x(i + 18) = x(i + 7) XOR x(i)
+* y(i + 18) = y(i + 10) XOR y(i + 7) XOR y(i + 5) XOR y(i)
+
+A generator holds the state pair (X(i + n), Y(i)) for chip i of code n and
+gives
+
+* zI = X[0] XOR Y[0]
+* zQ = parity(X AND 0x08050) XOR parity(Y AND 0x0FF60)
+* chip c = (1 - 2 zI) + j (1 - 2 zQ)
+
+The masks 0x08050 (bits 4, 6, 15) and 0x0FF60 (bits 5, 6, 8 to 15) give the
+sequences advanced by 131,072 chips, which the quadrature branch needs. The
+code restarts at every frame of 38,400 chips. A generator loaded at chip phase
+k0 starts from X(n + k0) and Y(k0), and where k0 + k reaches 38,400 it reloads
+X(n) and Y(0) at that chip.
+
+2.6 Dwells
+----------
+
+A dwell despreads six symbols of 256 chips from the buffer, starting at a
+symbol boundary of the hypothesis. For a timing H (half-chip, time-base frame)
+its first boundary in the buffer is at buffer sample u = (H - B) mod 512, where
+the code phase is k0 = ((B + u - H) mod 76,800) >> 1, a multiple of 256.
+
+Despreader m = DESP_PER_GEN x i + d (generator i = 0 to 7, d = 0 to
+DESP_PER_GEN - 1) reads buffer tap o at chip k = 0 to 1,535 of a pass, that is
+buffer sample u_p + o + 2k, with the chip c(k) of its generator. It forms
+
+* sI = I x cI + Q x cQ and sQ = Q x cI - I x cQ
+* the symbol sums S_t = sum over the 256 chips of symbol t (14 bits each)
+* e_t = (Re(S_t)^2 + Im(S_t)^2) >> 8
+* E_m = sum over t = 0 to 5 of e_t (20 bits)
+
+The two dwell kinds set the taps and codes as below.
+
+============ =================================== ===============================
+Item         Verification of group G at T        Path search of code n at W
+============ =================================== ===============================
+Timing H     T - floor(DESP_PER_GEN / 2)         W
+Generator i  Code 16 (8 G + i)                   Code n on every generator
+Tap o        d                                   DESP_PER_GEN x i + d
+Passes       1                                   ceil(128 / (8 DESP_PER_GEN))
+Pass p start u_p = u                             u_p = u + 8 DESP_PER_GEN x p
+Position     Timing H + d                        Position 8 DESP_PER_GEN x p + o
+============ =================================== ===============================
+
+The last chip of a dwell is at most buffer sample 511 + 143 + 3,071 = 3,725,
+inside the 4,096-sample buffer for every cell timing. Positions of 128 and
+above in the last pass are computed and dropped.
+
+2.7 Verification decision
+-------------------------
+
+For each generator i, Emax_i is the largest E over its despreaders (the lowest
+d on a tie). The best code i* is the lowest i with the largest Emax_i, with
+offset d*, E* = Emax_i* and N7 the sum of the other seven Emax_i. The group is
+verified when
+
+* 112 x E* > ver_thr x N7
+
+that is, when E* is more than ver_thr / 16 times the mean of the others. The
+refined timing is T' + d* with T' = H, and the verified code is
+16 (8 G + i*).
+
+2.8 Path profile and metrics
+----------------------------
+
+A path search stores P(p) = min(65,535, E >> prf_shift) for each position
+p = 0 to 127 in its profile slot. The noise floor and detection are
+
+* N_P = (3 x P_cap) >> (10 + prf_shift), with P_cap the capture's power P
+* position p is a path when 16 x P(p) > path_thr x N_P
+
+Over the detected paths, with weights P(p):
+
+* S0 = sum P(p), S1 = sum P(p) x p, S2 = sum P(p) x p^2
+* spread = floor(sqrt(floor(256 x (S0 x S2 - S1^2) / S0^2))), in 1/16 half-chip
+* Esum = S0
+
+The strongest path is the lowest p with the largest P(p). With no detected
+path the spread is 0 and Ec/Io is 0x8000.
+
+Ec/Io is 10 log10(4 E / (3 P)) for a verification, with E = E*, and
+10 log10(2^(2 + prf_shift) Esum / (3 P)) for a path search, because a pilot
+that carries the fraction Ec/Io of the received power gives E = 3,072 Ec over
+six symbols, while P = 4,096 Io (both in squared sample units). The dB
+figure comes from a table-and-add logarithm, of the kind that the report "VLSI
+Design for Multimedia Audio and Virtual Reality" (section 3, part 2) describes.
+For an integer x of at least 1, with k the position of its leading one and f
+the 8 bits below it (zero-filled),
+
+* LOG2Q(x) = 256 k + TA[f >> 3] + TB[f >> 5][f AND 7]
+
+which is 256 log2 x within one unit. The tables below hold TA and TB.
+
+===== ==========================================================================
+Table Values by index
+===== ==========================================================================
+TA    5 16 27 38 48 58 68 77 86 95 104 113 121 129 138 145 153 161 168 175 182
+      189 196 203 210 216 222 229 235 241 247 253
+TB 0  -5 -3 -2 -1 1 2 3 5
+TB 1  -4 -3 -2 -1 1 2 3 4
+TB 2  -4 -3 -2 -1 1 2 3 4
+TB 3  -4 -3 -2 -1 1 2 3 4
+TB 4  -3 -2 -1 0 0 1 2 3
+TB 5  -3 -2 -1 0 0 1 2 3
+TB 6  -3 -2 -1 0 0 1 2 3
+TB 7  -3 -2 -1 0 0 1 2 3
+===== ==========================================================================
+
+The report value is ecio = floor((LOG2Q(a) - LOG2Q(b)) x 771 / 256), saturated
+to -32,767 to 32,767, in 1/256 dB, with a = 4 E* or 2^(2 + prf_shift) Esum and
+b = 3 P. The constant 771 is 256 x 10 log10(2) rounded.
+
+2.9 Search round and job order
+------------------------------
+
+The scheduler runs one search round at a time and one dwell at a time. A
+round's hypotheses are queued by decreasing M (equal values in candidate
+order), and the round queues a path search for each verified hypothesis, with
+W = (T' + d* - ps_pre) mod 76,800 and the profile slot from SLOT. Jobs
+dispatch from one queue of eight entries in order. A dwell is dispatched only
+when its report space is reserved in the report unit, so a blocked report link
+stalls dispatch and never loses a result. The bank takes the next code at most
+8 cycles after the last chip of a pass when a dwell with reserved space is
+waiting.
+
+The figures below follow from this. A verification dwell is one pass. A path
+search is ceil(128 / (8 DESP_PER_GEN)) passes loaded back to back with the
+same generator states.
+
+3 Units
+=======
+
+Every unit is one module on clk, except the sample capture on smp_clk. The
+table below gives each unit's function, its pipeline and its cycle budget.
+
+=================== ================================================== ============================
+Unit                Function and pipeline                              Budget
+=================== ================================================== ============================
+srch_smp_if         Sample registers on smp_clk, 8-entry Gray FIFO,    One sample per 4 cycles
+                    two clk stage flops outside the sample reset,
+                    restart synchronizer, time base
+srch_psc_mf         512-sample window behind a clock gate, 16 block    One sample per 4 cycles,
+                    correlators and an outer sum, registered in        fixed latency
+                    stages, energy squarer
+srch_psc_acc        Read-modify-write of two positions per PSC word,   One word per 2 chips,
+                    peak picker over 2,560 positions                   pick under 5,200 cycles
+srch_ssc_corr       Eight chip accumulators, 16 block sums per         One window per candidate
+                    candidate, shared Hadamard transform and squarer,  in flight
+                    read-modify-write of SSC words
+srch_cfd            Sequential metric over 64 x 15 hypotheses per      One term per cycle,
+                    candidate, one-cycle compare-and-update            under 120,000 cycles
+srch_sched          Search sequencer, job queue, dispatch, jump-ahead  Next states ready before
+                    of code states for the next dwell                  the pass ends
+srch_buf            Capture into BUF RAMs, registered read, window of  Two samples per cycle
+                    8 DESP_PER_GEN samples that feeds the taps
+srch_codegen        x and y registers, quadrature masks, reload at     One chip per cycle
+                    the frame boundary
+srch_despread       Complex despreading, symbol accumulator, hold      One chip per cycle
+                    register in the drain chain
+srch_energy         Drain of the hold chain, squarer, energy chain,    Drain under 100 cycles
+                    decision, profile write, profile read port         per symbol
+srch_metrics        Sums, shared multiplier, divider and square root,  Under 600 cycles a path
+                    table-and-add logarithm, dwell report
+srch_cfg_rx         Packet parser and register file                    One word per cycle
+srch_rpt_tx         Dwell report FIFO with reservation, source         One word per cycle
+                    arbiter, PROFILE reader
+srch_sram_512x32    Macro wrapper, port 1 tied, read data register
+srch_clock_gate     sky130_fd_sc_hd__sdlclkp wrapper
+srch_sync           Two-flop synchronizer
+srch_reset_sync     Reset synchronizer with test bypass
+=================== ================================================== ============================
+
+3.1 Pass timing
+---------------
+
+A pass starts with the load of the generators and the first read of its buffer
+samples. The window fills in 4 DESP_PER_GEN cycles, the 1,536 chips follow one
+per cycle, and each symbol's sums move into the hold registers on its last
+chip. The pass occupies the bank for at most Lpass = 1,536 + 4 DESP_PER_GEN + 8
+cycles. The energy unit drains the 8 DESP_PER_GEN hold registers one per cycle
+while the next symbol accumulates.
+
+4 Memories
+==========
+
+Every macro sits behind srch_sram_512x32 and uses port 0 only. Port 1 is held
+deselected. Read data leaves the macro after the falling edge and goes straight
+into a register beside the macro, clocked through a clock gate that opens in
+the cycle after a read, so the register holds its data until the next read.
+The word layouts are given below.
+
+======== ================= ============================================== ==============
+Instance Use               Word w and its halves                          Words used
+======== ================= ============================================== ==============
+PSC0-2   Slot energy       w = j >> 1 over PSC0, PSC1, PSC2 in turn,      1,280 of 1,536
+                           A(j) in bits 15:0 for even j
+SSC0-1   Code energies     entry e = (15 c + q) x 16 + k, w = e >> 1 over 960 of 1,024
+                           SSC0 then SSC1, even k in bits 15:0
+BUF0-1   Sample buffer     w = s >> 2, sample s in byte s mod 4 as        1,024 of 1,024
+                           I in bits 7:4 and Q in bits 3:0
+PRF0-1   Path profiles     w = 64 slot + p >> 1 over PRF0 then PRF1,      1,024 of 1,024
+                           even p in bits 15:0
+======== ================= ============================================== ==============
+
+The profile RAMs are full, so the final revision forms its antenna-2 figures
+in the energy unit's registers during the path search.
+
+5 Clocks, resets and modes
+==========================
+
+The clocks are clk (75 MHz, 13.333 ns) and smp_clk (7.68 MHz, 130.208 ns),
+asynchronous to each other. The only crossings are the sample FIFO (Gray
+pointers and the data words that they qualify), the two reset crossings into
+the FIFO and the restart synchronizer. The SDC bounds each by set_max_delay of
+13.333 ns with set_false_path -hold, and the sign-off configuration lists them.
+
+The interface specification gives each reset's effect and minimum length. The
+sample FIFO's read pointer and its synchronizer are cleared asynchronously by
+either reset. Two clk stage flops, which only rst_n clears, carry the FIFO's
+read data and valid into the core, so an asynchronous clear by smp_rst_n never
+reaches a running core flop within its setup window. The restart that smp_rst_n
+causes reaches the core through a two-flop synchronizer. The sample in flight
+at assertion is undefined and is dropped by the restart.
+
+The modes are timed at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with
+5% OCV, 0.4 ns setup and 50 ps hold uncertainty.
+
+====== ======= ========= ========== ==========
+Mode   scan_en test_mode clk        smp_clk
+====== ======= ========= ========== ==========
+func   0       0         13.333 ns  130.208 ns
+shift  1       1         50 ns      50 ns
+====== ======= ========= ========== ==========
+
+6 Scan
+======
+
+Every flop is a scan flop. Eight chains are stitched by location after the
+first global placement: chain 0 holds the smp_clk flops and chains 1 to 7 the
+clk flops, balanced, so that no chain crosses a clock domain. No chain ends on
+a synchronizer's first stage. Clock gates are sky130_fd_sc_hd__sdlclkp cells,
+one per unit enable, with the test enable on scan_en. In the RTL, scan_in is
+unread and scan_out is tied low, so that both revisions have the same pins.
+
+7 Floorplan
+===========
+
+The outline is set by the final revision at 47% utilization, where utilization
+is the standard-cell area (taps included, fill and decap excluded) over the
+core less the macros. The estimate below gives a core of about 2,460 x
+1,540 um, an aspect of 1.6:1. The outline is fixed again from measured areas
+at RTL freeze.
+
+====================================================== =============
+Item                                                   Area (um2)
+====================================================== =============
+Nine SRAM macros, 683.1 x 416.54 um each               2,561,000
+Standard cells, base, after scan, tree and repair      535,000
+Standard cells, final revision (base plus 8%)          578,000
+Free area for 47% in the final revision                1,230,000
+Core                                                   3,791,000
+====================================================== =============
+
+The core width is three macros, two 60 um column channels and a 280 um east
+logic column: 3 x 683.1 + 2 x 60 + 280 = 2,449 um, plus the 10 um west
+clearance. The height is three macros and the two channels: 3 x 416.54 + 110
++ 160 = 1,520 um, plus 10 um clearance at the north and south edges.
+
+The macros stand in three rows of three columns against the west, north and
+south core edges. Each macro is turned so that its port-0 data edge faces the
+channel of its logic and its control edge faces a column channel, never the
+core edge. The outer macros keep about 10 um of routing clearance from the core
+edge, under a placement blockage, for the port-1 tie routes.
+
+======================== ================ ================ ================
+Row                      Column 0         Column 1         Column 2
+======================== ================ ================ ================
+North (faces channel A)  PSC0             PSC1             SSC0
+Middle                   PSC2 (faces A)   PRF1 (faces B)   SSC1 (faces A)
+South (faces channel B)  BUF0             BUF1             PRF0
+======================== ================ ================ ================
+
+The regions and their logic are listed below. The floorplan check reports each
+region's density at placement, at or below 65% in channel B and the lower east
+column, so that the final revision's added logic (about 43,000 um2, mostly in
+the energy unit) fits there.
+
+================================== ================================================= ==================
+Region                             Logic                                             Memories beside it
+================================== ================================================= ==================
+Channel A (about 110 um)           Sample interface at the west end, matched filter, PSC0, PSC1, PSC2
+                                   slot accumulation
+Upper east column                  SSC correlator, decoder, scheduler, metrics,      SSC0, SSC1
+                                   configuration and report units, stream ports
+Channel B (about 160 um)           Buffer read and window, eight groups of a code    BUF0, BUF1
+                                   generator and its despreaders
+East end of channel B, lower east  Energy unit, profile access, the final revision's PRF1, PRF0
+column                             pilot-pattern logic
+================================== ================================================= ==================
+
+Clock, reset and scan pins sit on the south edge, with clk at the mouth of the
+channel between columns 1 and 2. The sample interface is on the west edge at
+channel A, and both stream links are on the east edge.
+
+8 Clock tree
+============
+
+The clock insertion delay must be at most 3.5 ns to every flop and SRAM clk0
+pin at the slow corner, in both revisions. The base targets 3.0 ns, which
+leaves 0.5 ns for the final revision's added correlator flops under the same
+cap. A trunk from the south clk pin runs up the channel between macro columns 1
+and 2 and branches along both horizontal channels and the east column, with
+the clock gates near the trunk taps.
+
+9 Power grid
+============
+
+Signal routing uses met1 to met4. The grid is met1 rails, met4 straps over the
+logic regions and channels, and met5 straps over the whole block, including
+the macros. The met5 straps belong to the chip grid and are the block's supply
+pins. The SRAM rings (vccd1, vssd1) join VPWR and VGND through the met5
+straps. Static IR drop must stay within 3% per rail (54 mV at 1.8 V), with
+3 mW taken for each SRAM.
+
+10 Sizing
+=========
+
+DESP_PER_GEN is set at the first synthesis to come nearest 36,000 cells. Path
+search covers 8 DESP_PER_GEN positions a pass, and a pass cannot share out
+symbols because all despreaders read one window, so the pass count is
+ceil(128 / (8 DESP_PER_GEN)). The table below gives the path-search cycles
+against the scaled limit 4,500 x 8 / DESP_PER_GEN, from the reference model
+(model/cycles.py), with a 500-cycle allowance for the last drain, profile write
+and metrics.
+
+============= ====== ======= ============= ============ ========
+DESP_PER_GEN  Passes Lpass   Path cycles   Scaled limit Accepted
+============= ====== ======= ============= ============ ========
+4             4      1,560   6,740         9,000        yes
+5             4      1,564   6,756         7,200        yes
+6             3      1,568   5,204         6,000        yes
+7             3      1,572   5,216         5,142        no
+8             2      1,576   3,652         4,500        yes
+9             2      1,580   3,660         4,000        yes
+10            2      1,584   3,668         3,600        no
+11            2      1,588   3,676         3,272        no
+12            2      1,592   3,684         3,000        no
+============= ====== ======= ============= ============ ========
+
+DESP_PER_GEN is therefore chosen from 4, 5, 6, 8 and 9, the values that meet
+the limit with at least 300 cycles to spare. If the count is still off
+36,000 with the parameter set, the planned size is corrected here, and no
+logic is added or cut to reach it.
+
+11 Verification
+===============
+
+The reference model turns a sample stream and configuration packets into the
+report packets that the RTL must send. Cycle stamps are not modelled. The
+testbench compares every other field with the model and holds the stamps to
+the throughput limits of the interface specification, section 7. The runs, the
+review findings that they cover and the mutant and coverage checks are listed
+in the design review table (doc/design_review.rst).
+
+12 Final revision
+=================
+
+The final revision adds second-antenna pilot detection to the path search. With
+transmit diversity the antenna-2 pilot carries a sign s_t of +1 or -1 on each
+symbol, set by the symbol number in the frame (3GPP TS 25.211, section 5.3.3.1),
+while antenna 1 sends a constant pilot. Because a dwell covers six whole symbols
+from a symbol boundary of the cell, each symbol sum belongs to one sign.
+
+For each position the energy unit keeps the complex sums C+ over the symbols
+with s_t = +1 and C- over those with s_t = -1, with n+ and n- symbols. The
+antenna amplitudes are
+
+* A1 = (C+ / n+ + C- / n-) / 2
+* A2 = (C+ / n+ - C- / n-) / 2
+
+so that antenna 1 cancels from A2 for any mix of signs, and the reverse. A sum
+of seven signed symbols would never cancel antenna 1 and would report a cell
+without diversity at about -20 dB on antenna 2. The diversity flag is set when
+the antenna-2 energy of the strongest path exceeds a threshold over the noise
+floor N_P, and the antenna-2 Ec/Io is formed as in section 2.8. The figures stay
+in the energy unit's registers, since the profile RAMs are full.
+
+The final revision's testbench adds cells with and without transmit diversity,
+an antenna 2 at 10 dB below antenna 1 at several relative phases, and windows
+whose six symbols hold two, three or four symbols of each sign.
