@@ -1,0 +1,894 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# make_cases.py : writes the testbench cases of tests/cases
+# ==========================================================================
+
+import argparse
+import math
+import pathlib
+import sys
+
+import numpy as np
+
+import downlink as dl
+import search
+import srch
+from srch import CLK, SMP
+from tables import FRAME_SAMPLES, SLOT_SAMPLES
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+LINES_PER_CLK = CLK / SMP
+GAP_AFTER_RESET = 30
+TAIL_LINES = 40
+CAPTURE_START = 200
+
+
+def lines(clk_cycles):
+    return int(math.ceil(clk_cycles * LINES_PER_CLK))
+
+
+def header(opcode, length, tag):
+    return (opcode << 24) | (length << 16) | tag
+
+
+# --------------------------------------------------------------------------
+# Case builder
+# --------------------------------------------------------------------------
+
+class Case:
+    def __init__(self, name, dpg, seed, title):
+        self.name = name
+        self.dpg = dpg
+        self.title = title
+        self.seed = seed
+        self.valid = []
+        self.samples_i = []
+        self.samples_q = []
+        self.packets = []
+        self.events = []
+        self.tag = 0
+        self.chunk = 0
+        self.cells = []
+        self.noise = 0.0
+        self.segment_n = 0
+
+    # sample stream
+
+    @property
+    def line(self):
+        return len(self.valid)
+
+    @property
+    def n(self):
+        """Time base of the next valid sample in the current segment."""
+        return self.segment_n
+
+    def segment(self, cells, noise):
+        """A new downlink whose time base starts at 0 with its first sample."""
+        self.cells = cells
+        self.noise = noise
+        self.segment_n = 0
+
+    def samples(self, count):
+        if count <= 0:
+            return
+        self.chunk += 1
+        samples_i, samples_q = dl.samples(self.cells, count, self.noise, self.seed * 1000 + self.chunk,
+                                          first=self.segment_n)
+        self.valid += [1] * count
+        self.samples_i += samples_i.tolist()
+        self.samples_q += samples_q.tolist()
+        self.segment_n += count
+
+    def samples_to(self, n):
+        self.samples(n - self.segment_n)
+
+    def idle(self, count):
+        self.valid += [0] * count
+        self.samples_i += [0] * count
+        self.samples_q += [0] * count
+
+    def gappy_samples(self, count, rng, longest=40):
+        """count valid samples broken by runs of smp_valid low."""
+        while count > 0:
+            run = min(count, int(rng.integers(1, 700)))
+            self.samples(run)
+            count -= run
+            if count:
+                self.idle(int(rng.integers(1, longest + 1)))
+
+    # packets and events
+
+    def next_tag(self):
+        self.tag += 1
+        return self.tag
+
+    def send(self, words, note="", gate=None):
+        gate = self.line if gate is None else gate
+        self.packets.append(srch.Packet(gate, list(words), note))
+        return words[0] & 0xFFFF
+
+    def write(self, address, values, note="WRITE"):
+        tag = self.next_tag()
+        return self.send([header(srch.OP_WRITE, 1 + len(values), tag), address] + list(values), note)
+
+    def read(self, address, count, note="READ"):
+        tag = self.next_tag()
+        return self.send([header(srch.OP_READ, 1, tag), (count << 8) | address], note)
+
+    def search_round(self, note="SEARCH"):
+        return self.send([header(srch.OP_SEARCH, 0, self.next_tag())], note)
+
+    def abort(self, note="ABORT"):
+        return self.send([header(srch.OP_ABORT, 0, self.next_tag())], note)
+
+    def capture(self, start, note="CAPTURE", gate=None):
+        return self.send([header(srch.OP_CAPTURE, 1, self.next_tag()), start], note, gate)
+
+    def verify(self, group, timing, note="VERIFY"):
+        return self.send([header(srch.OP_VERIFY, 1, self.next_tag()), (group << 17) | timing], note)
+
+    def path(self, code, slot, window, note="PATH"):
+        tag = self.next_tag()
+        return self.send([header(srch.OP_PATH, 2, tag), (slot << 16) | code, window], note)
+
+    def profile(self, slot, note="PROFILE"):
+        return self.send([header(srch.OP_PROFILE, 1, self.next_tag()), slot], note)
+
+    def event(self, code, length, phase=0):
+        self.events.append(srch.Event(self.line, code, length, phase))
+
+    def reset(self, code, length, phase=0):
+        """A reset event at the next line, then smp_valid low past its release."""
+        self.event(code, length, phase)
+        hold = {1: 1, 2: length, 3: length, 6: 1}[code]
+        self.idle(hold + GAP_AFTER_RESET)
+
+    # model run
+
+    def arrays(self):
+        return (np.array(self.valid, dtype=bool), np.array(self.samples_i, dtype=np.int64),
+                np.array(self.samples_q, dtype=np.int64))
+
+    def run(self):
+        self.merged, self.runs = srch.expected_reports(self.arrays(), self.packets, self.events, self.dpg)
+        return self.merged
+
+    def finish(self):
+        """Runs the model and extends the stream past the last report."""
+        self.run()
+        late = self.runs[1][0]
+        last = max([r.end for r in late.reports if r.end is not None] + [late.now])
+        needed = int(math.ceil((last - srch.FIRST_EDGE) / SMP)) + TAIL_LINES
+        if needed > self.line:
+            self.samples(needed - self.line)
+            self.run()
+        return self.merged
+
+    def results(self, kind):
+        """Early-corner results of dwell reports of one type, in order sent."""
+        return [r for r, _ in self.merged if r.kind == kind]
+
+    def require(self, condition, text):
+        if not condition:
+            raise srch.ModelError("%s: %s" % (self.name, text))
+
+    # files
+
+    def save(self, folder):
+        folder.mkdir(parents=True, exist_ok=True)
+        sample_lines = ["%03x" % ((v << 8) | ((i & 0xF) << 4) | (q & 0xF))
+                        for v, i, q in zip(self.valid, self.samples_i, self.samples_q)]
+        packet_lines = []
+        for packet in self.packets:
+            for k, word in enumerate(packet.words):
+                last = 1 if k == len(packet.words) - 1 else 0
+                packet_lines.append("%016x" % ((packet.gate << 40) | (last << 32) | word))
+        expected_lines = []
+        for report, required in self.merged:
+            words = report.words
+            for k, word in enumerate(words):
+                flags = (1 if k == len(words) - 1 else 0)
+                flags |= 2 if k in report.not_compared else 0
+                flags |= 0 if required else 4
+                value = 0 if k in report.not_compared else word
+                expected_lines.append("%010x" % ((flags << 32) | value))
+        event_lines = ["%016x" % ((e.index << 40) | (e.code << 32) | ((e.phase & 0xFF) << 24) | e.length)
+                       for e in self.events]
+        params = [len(sample_lines), len(packet_lines), len(expected_lines), len(event_lines), self.dpg, 0, 0, 0]
+        for name, content in (("params.hex", ["%08x" % p for p in params]), ("samples.hex", sample_lines),
+                              ("packets.hex", packet_lines), ("expected.hex", expected_lines),
+                              ("events.hex", event_lines)):
+            (folder / name).write_text("".join(line + "\n" for line in content))
+
+    def print_trace(self):
+        for run, _ in self.runs:
+            print("  %s corner" % run.corner.name)
+            for time, text in run.trace:
+                print("  %10.1f  %s" % ((time - srch.FIRST_EDGE) / SMP, text))
+        print("  reports")
+        for report, required in self.merged:
+            print("  %10.1f  %02x tag %d %s %s" % (((report.start or report.ready) - srch.FIRST_EDGE) / SMP,
+                                                report.kind, report.tag, report.status if required else "optional",
+                                                report.note.strip()))
+
+    def summary(self):
+        optional = [r for r, required in self.merged if not required]
+        return {
+            "lines": self.line,
+            "packets": len(self.packets),
+            "reports": len(self.merged),
+            "optional": len(optional),
+            "events": len(self.events),
+        }
+
+
+def late_dwell_lines(dpg, kind):
+    return lines(2300 if kind == "verify" else 4500 * 8 // dpg)
+
+
+# --------------------------------------------------------------------------
+# Cases
+# --------------------------------------------------------------------------
+
+def workload(dpg):
+    case = Case("workload", dpg, 11, "Back-to-back verification and path search")
+    cells = [
+        dl.Cell(137, 23456, [dl.Path(0, 1.0), dl.Path(9, 0.5, 1.3)], cpich=0.55, psc=0.5, ssc=0.5,
+                data=0.6, data_seed=21),
+        dl.Cell(300, 1001, cpich=0.5, psc=0.5, ssc=0.5, data=0.4, data_seed=22),
+        dl.Cell(45, 51277, [dl.Path(0, 1.0), dl.Path(3, 0.7, 2.0), dl.Path(20, 0.4, 4.0)], cpich=0.45,
+                psc=0.4, ssc=0.4),
+        dl.Cell(402, 70000, cpich=0.5, psc=0.4, ssc=0.4, data=0.5, data_seed=24),
+    ]
+    case.segment(cells, noise=1.4)
+    case.samples(20)
+    case.capture(CAPTURE_START)
+    case.samples_to(CAPTURE_START + 200)
+
+    # Jobs queued during the capture
+    for slot, cell in enumerate(cells):
+        case.verify(cell.group, cell.timing)
+        case.path(cell.code, slot, (cell.timing - 32) % FRAME_SAMPLES)
+    done = CAPTURE_START + search.CAPTURE_SIZE
+    busy = 4 * late_dwell_lines(dpg, "verify") + 4 * late_dwell_lines(dpg, "path")
+    case.samples_to(done + busy + 60)
+    for slot in range(4):
+        case.profile(slot)
+    case.finish()
+
+    verified = case.results(srch.RPT_VERIFY)
+    case.require(len(verified) == 4 and all(r.job.result["verified"] for r in verified), "a cell failed")
+    case.require(all(r.job.result["code"] == c.code and r.job.result["timing"] == c.timing
+                     for r, c in zip(verified, cells)), "a cell verified at the wrong code or timing")
+    return case
+
+
+def search_case(dpg):
+    case = Case("search", dpg, 12, "Three-step search from samples alone")
+    strong = dl.Cell(221, 30718, [dl.Path(0, 1.0), dl.Path(4, 0.8, 1.1), dl.Path(11, 0.6, 2.5),
+                                  dl.Path(23, 0.5, 4.0)], cpich=0.6, psc=1.0, ssc=1.0, data=0.4, data_seed=31)
+    cells = [
+        strong,
+        dl.Cell(58, 30718 + 2 * 40, cpich=0.45, psc=0.8, ssc=0.8, data_seed=32),
+        dl.Cell(390, 4001, cpich=0.45, psc=0.8, ssc=0.8, data=0.3, data_seed=33),
+        dl.Cell(9, 61950, cpich=0.45, psc=0.8, ssc=0.8, data_seed=34),
+    ]
+    case.segment(cells, noise=1.2)
+    case.write(srch.REG_PSC, [0x00100601])
+    case.write(srch.REG_SSC, [0x00000701])
+    case.samples(400)
+    case.search_round()
+
+    # Step 1 starts at n = 510 and step 2 at n = 10,240
+    step2_end = 10240 + SLOT_SAMPLES * 14 + 2 * 2559 + 511
+    decode = lines(120000)
+    dwells = 8 * late_dwell_lines(dpg, "verify") + len(cells) * late_dwell_lines(dpg, "path")
+    case.samples_to(step2_end + decode + dwells + 100)
+    case.finish()
+
+    done = case.results(srch.RPT_DONE)
+    case.require(len(done) == 1, "no DONE")
+    found = {(r.job.result["code"], r.job.result["timing"]) for r in case.results(srch.RPT_VERIFY)
+             if r.job.result["verified"]}
+    case.require(all((c.code, c.timing) in found for c in cells), "not every cell found: %s" % sorted(found))
+    return case
+
+
+def window(dpg):
+    case = Case("window", dpg, 13, "Every delay-window position")
+    comb = dl.Cell(77, 40000, [dl.Path(8 * k, 1.0, 0.7 * k) for k in range(16)], cpich=0.35, psc=0.1,
+                   ssc=0.1)
+    single = dl.Cell(460, 12345, cpich=0.5, psc=0.3, ssc=0.3, data=0.3, data_seed=41)
+    other = dl.Cell(203, 12345 + 300, [dl.Path(0, 1.0), dl.Path(7, 0.6, 2.0)], cpich=0.3, psc=0.3, ssc=0.3)
+    case.segment([comb, single, other], noise=0.7)
+    case.samples(20)
+    case.capture(CAPTURE_START)
+    case.samples_to(CAPTURE_START + 200)
+
+    # Comb cell, one path every 8 positions, window shifted by 0 to 7
+    slot = 0
+    for shift in range(8):
+        case.path(comb.code, slot, (comb.timing - shift) % FRAME_SAMPLES)
+        slot += 1
+    for position in (0, 63, 64, 127):
+        case.path(single.code, slot, (single.timing - position) % FRAME_SAMPLES)
+        slot += 1
+    done = CAPTURE_START + search.CAPTURE_SIZE
+    case.samples_to(done + 12 * late_dwell_lines(dpg, "path") + 60)
+    for s in range(slot):
+        case.profile(s)
+    case.finish()
+
+    paths = case.results(srch.RPT_PATH)
+    covered = set()
+    for r in paths[:8]:
+        covered |= set(r.job.result["detected"])
+    case.require(covered == set(range(128)), "positions not covered: %s" % sorted(set(range(128)) - covered))
+    strongest = [r.job.result["strongest"] for r in paths[8:]]
+    case.require(strongest == [0, 63, 64, 127], "single path at %s" % strongest)
+    return case
+
+
+def frame_edge(dpg):
+    case = Case("frame_edge", dpg, 14, "Frame boundaries inside dwells and timing wrap")
+    B = CAPTURE_START
+    cells = [
+        dl.Cell(100, B + 1000, cpich=0.5, psc=0.3, ssc=0.3),              # frame starts in the V dwell
+        dl.Cell(251, B + 2500, cpich=0.5, psc=0.3, ssc=0.3),              # frame starts in the P dwell
+        dl.Cell(333, 76796, cpich=0.5, psc=0.3, ssc=0.3, data=0.3),       # timing just below the wrap
+        dl.Cell(17, 2, cpich=0.5, psc=0.3, ssc=0.3),                      # T - DESP_PER_GEN / 2 wraps
+        dl.Cell(480, 2 * SLOT_SAMPLES - 1, cpich=0.5, psc=0.3, ssc=0.3),  # one half-chip before a slot
+    ]
+    case.segment(cells, noise=1.2)
+    case.samples(20)
+    case.capture(B)
+    case.samples_to(B + 200)
+
+    for cell in cells:
+        case.verify(cell.group, cell.timing)
+    windows = [
+        (cells[1], (cells[1].timing - 32) % FRAME_SAMPLES),
+        (cells[0], (cells[0].timing - 100) % FRAME_SAMPLES),
+        (cells[2], FRAME_SAMPLES - 128),                                   # W + 127 at the wrap
+        (cells[3], (cells[3].timing - 60) % FRAME_SAMPLES),                # window wraps through 0
+    ]
+    for slot, (cell, start) in enumerate(windows):
+        case.path(cell.code, slot, start)
+    done = B + search.CAPTURE_SIZE
+    case.samples_to(done + 5 * late_dwell_lines(dpg, "verify") + 4 * late_dwell_lines(dpg, "path") + 60)
+    case.finish()
+
+    verified = case.results(srch.RPT_VERIFY)
+    case.require(all(r.job.result["verified"] and r.job.result["timing"] == c.timing
+                     for r, c in zip(verified, cells)), "a cell failed verification")
+    strongest = [r.job.result["strongest"] for r in case.results(srch.RPT_PATH)]
+    case.require(strongest == [32, 100, 124, 60], "path positions %s" % strongest)
+    return case
+
+
+def reset_core(dpg):
+    case = Case("reset_core", dpg, 15, "rst_n alone in mid-traffic")
+    cells = [dl.Cell(137, 23456, cpich=0.55, psc=0.5, ssc=0.5, data=0.5, data_seed=51),
+             dl.Cell(300, 1001, cpich=0.5, psc=0.5, ssc=0.5)]
+    case.segment(cells, noise=1.4)
+    case.samples(10)
+    case.write(srch.REG_VER, [0x30, 0x80204003])
+    case.read(srch.REG_VER, 2)
+    case.samples(10)
+    case.capture(CAPTURE_START)
+    case.samples_to(CAPTURE_START + 200)
+    case.verify(cells[0].group, cells[0].timing, "VERIFY lost to rst_n while running")
+    case.path(cells[1].code, 2, (cells[1].timing - 32) % FRAME_SAMPLES, "PATH lost to rst_n in the queue")
+
+    # rst_n during the first dwell, with a CAPTURE held on its last word
+    done = CAPTURE_START + search.CAPTURE_SIZE
+    case.samples_to(done + 40)
+    case.capture(6000, "CAPTURE pending, lost to rst_n")
+    case.samples(1)
+    case.capture(100, "CAPTURE held behind the pending one, cut by rst_n and sent again")
+    case.samples_to(done + 80)
+    case.reset(1, 3, 5)
+
+    # After the reset, defaults and a capture that completes
+    case.segment(cells, noise=1.4)
+    case.samples(20)
+    case.read(srch.REG_PSC, 6, "READ of the defaults after rst_n")
+    case.samples_to(100 + 200)
+    case.verify(cells[0].group, cells[0].timing)
+    case.path(cells[0].code, 3, (cells[0].timing - 32) % FRAME_SAMPLES)
+    done = 100 + search.CAPTURE_SIZE
+    case.samples_to(done + late_dwell_lines(dpg, "verify") + late_dwell_lines(dpg, "path") + 40)
+    case.profile(3)
+    case.samples(40)
+
+    # rst_n while a PROFILE report is on m_axis
+    low = 400
+    case.event(5, low)
+    case.samples(2)
+    case.profile(3, "PROFILE cut on m_axis by rst_n")
+    case.samples(42)
+    case.reset(1, 3, 0)
+    case.segment(cells, noise=1.4)
+    case.samples(20)
+    case.read(srch.REG_ID, 9, "READ after the second rst_n")
+    case.samples(20)
+    case.finish()
+
+    kinds = [r.kind for r, required in case.merged if required]
+    case.require(kinds.count(srch.RPT_VERIFY) == 1 and kinds.count(srch.RPT_PATH) == 1, "lost dwells reported")
+    cut = [r for r, required in case.merged if not required]
+    case.require(len(cut) == 1 and cut[0].kind == srch.RPT_PROFILE, "PROFILE not cut")
+    return case
+
+
+def reset_smp(dpg):
+    case = Case("reset_smp", dpg, 16, "smp_rst_n alone at every FIFO pointer")
+    cells = [dl.Cell(137, 23456, cpich=0.55, psc=0.5, ssc=0.5, data=0.5, data_seed=61),
+             dl.Cell(300, 1001, cpich=0.5, psc=0.5, ssc=0.5)]
+    pointers = []
+
+    def samples_to_pointer(value, after=0):
+        """Samples so that the pointer is value, after more samples to come."""
+        case.samples(8 + (value - after - case.n) % 8)
+
+    def restart(phase):
+        pointers.append(case.n % 8)
+        case.reset(2, 2, phase)
+        case.segment(cells, noise=1.4)
+
+    case.segment(cells, noise=1.4)
+    case.samples(20)
+    case.capture(CAPTURE_START)
+    case.samples_to(CAPTURE_START + 200)
+    case.path(cells[0].code, 1, (cells[0].timing - 32) % FRAME_SAMPLES, "PATH running at the restart")
+    case.verify(cells[1].group, cells[1].timing, "VERIFY flushed by the restart")
+
+    # Reset 1 during the path search, with a WRITE on s_axis
+    done = CAPTURE_START + search.CAPTURE_SIZE
+    case.samples_to(done + 60)
+    samples_to_pointer(3)
+    case.write(srch.REG_SLOT, [9] + [0] * 8, "WRITE sent as smp_rst_n is asserted")
+    restart(4)
+    case.samples(late_dwell_lines(dpg, "path") + 20)
+    case.profile(1)
+    case.read(srch.REG_SLOT, 1, "READ of SLOT kept over smp_rst_n")
+    case.samples(40)
+
+    # Reset 2 while a PROFILE report is on m_axis
+    samples_to_pointer(5, after=10)
+    case.event(5, 60)
+    case.samples(1)
+    case.profile(1, "PROFILE on m_axis across smp_rst_n")
+    case.samples(9)
+    restart(0)
+
+    # Resets 3 to 7 at the other pointer values
+    for value in (0, 2, 7, 4, 1):
+        if value == 7:
+            case.samples(4)
+            case.write(srch.REG_STATUS, [srch.STATUS_RESTART], "WRITE of RESTART")
+            case.read(srch.REG_STATUS, 1)
+        samples_to_pointer(value)
+        restart(2 + value)
+
+    # rst_n with smp_clk stopped, then reset 8 and work on new samples
+    case.samples(12)
+    case.reset(6, 3)
+    case.segment(cells, noise=1.4)
+    samples_to_pointer(6)
+    restart(6)
+    case.require(sorted(pointers) == list(range(8)), "pointers %s" % pointers)
+    case.samples(20)
+    case.read(srch.REG_SLOT, 1, "READ of SLOT")
+    case.capture(CAPTURE_START)
+    case.samples_to(CAPTURE_START + 200)
+    case.verify(cells[0].group, cells[0].timing)
+    case.path(cells[1].code, 4, (cells[1].timing - 32) % FRAME_SAMPLES)
+    done = CAPTURE_START + search.CAPTURE_SIZE
+    case.samples_to(done + late_dwell_lines(dpg, "verify") + late_dwell_lines(dpg, "path") + 40)
+    case.finish()
+
+    statuses = [r for r, required in case.merged if r.kind == srch.RPT_STATUS and required]
+    case.require(len(statuses) == 8, "%d STATUS reports" % len(statuses))
+    verified = case.results(srch.RPT_VERIFY)
+    case.require(len(verified) == 1 and verified[0].job.result["timing"] == cells[0].timing, "time base moved")
+    case.require(all(required for _, required in case.merged), "optional reports")
+    return case
+
+
+def reset_both(dpg):
+    case = Case("reset_both", dpg, 17, "Both resets and every phase of a FIFO transfer")
+    cells = [dl.Cell(137, 23456, cpich=0.55, psc=0.5, ssc=0.5, data=0.5, data_seed=71),
+             dl.Cell(300, 1001, cpich=0.5, psc=0.5, ssc=0.5)]
+    case.segment(cells, noise=1.4)
+
+    # rst_n at each clk cycle of a transfer, then smp_rst_n
+    for code, length in ((1, 3), (2, 2)):
+        for phase in range(10):
+            case.samples(11 + phase)
+            case.reset(code, length, phase)
+            case.segment(cells, noise=1.4)
+
+    # Both together, then new work
+    case.samples(15)
+    case.reset(3, 20)
+    case.segment(cells, noise=1.4)
+    case.samples(20)
+    case.capture(CAPTURE_START)
+    case.samples_to(CAPTURE_START + 200)
+    case.verify(cells[0].group, cells[0].timing)
+    case.path(cells[1].code, 0, (cells[1].timing - 32) % FRAME_SAMPLES)
+    done = CAPTURE_START + search.CAPTURE_SIZE
+    case.samples_to(done + late_dwell_lines(dpg, "verify") + late_dwell_lines(dpg, "path") + 40)
+    case.finish()
+
+    statuses = [r for r, required in case.merged if r.kind == srch.RPT_STATUS and required]
+    case.require(len(statuses) == 10, "%d STATUS reports" % len(statuses))
+    verified = case.results(srch.RPT_VERIFY)
+    case.require(len(verified) == 1 and verified[0].job.result["timing"] == cells[0].timing, "time base moved")
+    return case
+
+
+def backpressure(dpg):
+    case = Case("backpressure", dpg, 18, "Report link held low")
+    cells = [dl.Cell(137, 23456, cpich=0.55, psc=0.5, ssc=0.5, data=0.5, data_seed=81),
+             dl.Cell(300, 1001, cpich=0.5, psc=0.5, ssc=0.5),
+             dl.Cell(45, 51277, cpich=0.45, psc=0.4, ssc=0.4)]
+    case.segment(cells, noise=1.4)
+    case.samples(20)
+    case.capture(CAPTURE_START)
+    case.samples_to(CAPTURE_START + 200)
+
+    jobs = []
+    for k in range(10):
+        cell = cells[k % 3]
+        if k % 5 in (0, 3):
+            jobs.append(("path", cell, k))
+        else:
+            jobs.append(("verify", cell, k))
+    for kind, cell, k in jobs[:8]:
+        if kind == "path":
+            case.path(cell.code, k, (cell.timing - 32) % FRAME_SAMPLES)
+        else:
+            case.verify(cell.group, cell.timing)
+
+    # m_axis_tready low for 50,000 cycles from before the capture completes
+    case.samples_to(2500)
+    case.event(5, 50000)
+    done = CAPTURE_START + search.CAPTURE_SIZE
+    case.samples_to(done + late_dwell_lines(dpg, "path") + 40)
+    case.profile(0, "PROFILE waiting for the link")
+    case.read(srch.REG_PSC, 4, "READ waiting for the link")
+    case.read(srch.REG_STATUS, 1, "READ held on s_axis")
+    for kind, cell, k in jobs[8:]:
+        if kind == "path":
+            case.path(cell.code, k, (cell.timing - 32) % FRAME_SAMPLES)
+        else:
+            case.verify(cell.group, cell.timing)
+    release = 2500 + lines(50000)
+    remaining = sum(late_dwell_lines(dpg, kind) for kind, _, _ in jobs)
+    case.samples_to(release + remaining + 60)
+    case.finish()
+
+    dwell = [r for r, required in case.merged if r.kind in (srch.RPT_VERIFY, srch.RPT_PATH) and required]
+    case.require(len(dwell) == 10, "%d dwell reports" % len(dwell))
+    return case
+
+
+def config(dpg):
+    case = Case("config", dpg, 19, "Malformed packets, registers and a round")
+    cells = [dl.Cell(137, 23456, cpich=0.55, psc=0.8, ssc=0.7, data=0.5, data_seed=91),
+             dl.Cell(300, 1001, cpich=0.5, psc=0.6, ssc=0.6)]
+    case.segment(cells, noise=1.4)
+    case.samples(10)
+
+    # Malformed packets
+    tag = case.next_tag()
+    case.send([header(0x55, 0, tag)], "code 1, unknown opcode")
+    case.send([header(0x13, 1, case.next_tag()), 0], "code 1, unused opcode with a payload")
+    case.send([header(srch.OP_VERIFY, 2, case.next_tag()), 5, 6], "code 2, VERIFY of length 2")
+    case.send([header(srch.OP_WRITE, 1, case.next_tag()), srch.REG_VER], "code 2, WRITE of no register")
+    case.send([header(srch.OP_CAPTURE, 1, case.next_tag())], "code 3, tlast on the header")
+    case.send([header(srch.OP_PATH, 2, case.next_tag()), 16], "code 3, PATH one word short")
+    case.send([header(srch.OP_PATH, 2, case.next_tag()), 16, 100, 7], "code 4, PATH one word long")
+    case.send([header(srch.OP_READ, 1, case.next_tag()), 0x0100, 1, 2, 3, 4, 5], "code 4, READ five words long")
+    case.send([header(srch.OP_CAPTURE, 1, case.next_tag()), FRAME_SAMPLES], "code 5, CAPTURE at 76,800")
+    case.send([header(srch.OP_VERIFY, 1, case.next_tag()), (3 << 17) | 0x1FFFF], "code 5, VERIFY timing")
+    case.send([header(srch.OP_PATH, 2, case.next_tag()), 16, 80000], "code 5, PATH window")
+    case.send([header(srch.OP_READ, 1, case.next_tag()), 0x0000], "code 5, READ of 0 registers")
+    case.send([header(srch.OP_READ, 1, case.next_tag()), 0x1100], "code 5, READ of 17 registers")
+    case.send([header(srch.OP_READ, 1, case.next_tag()), 0x040E], "code 5, READ past 0x0F")
+    case.send([header(srch.OP_WRITE, 18, case.next_tag()), 0] + [0x11] * 17, "code 5, WRITE of 17 registers")
+    case.send([header(srch.OP_WRITE, 3, case.next_tag()), 0x0F, 1, 2], "code 5, WRITE past 0x0F")
+    case.send([header(srch.OP_WRITE, 2, case.next_tag()), 0x10, 1], "code 5, WRITE at 0x10")
+    case.samples(20)
+
+    # Registers, written and read back
+    case.write(srch.REG_ID, [0x12345678, 0xFF, 0x00140500, 0x00000F0F, 0x48, 0x00207905, 0xF, 0x2A, 0x1234],
+               "WRITE over every register")
+    case.write(0x09, [0xFFFFFFFF] * 7, "WRITE of the unused addresses")
+    case.read(srch.REG_ID, 16, "READ of every register")
+    case.write(srch.REG_PSC, [0x00140500], "WRITE with psc_slots 0")
+    case.write(srch.REG_SSC, [0x0000060C], "WRITE with ssc_frames 12")
+    case.read(srch.REG_PSC, 2)
+    case.write(srch.REG_SSC, [0x00000700])
+    case.profile(9, "PROFILE of a slot never written")
+    case.samples(400 - case.n)
+
+    # Search round with writes and a second SEARCH during step 1
+    round_tag = case.search_round()
+    case.samples(1500)
+    case.write(srch.REG_PSC, [0x00080301], "WRITE of PSC during step 1")
+    case.write(srch.REG_SSC, [0x00000301], "WRITE of SSC during step 1")
+    case.write(srch.REG_VER, [0x20])
+    case.send([header(srch.OP_SEARCH, 0, case.next_tag())], "code 6, SEARCH during the round")
+    case.read(srch.REG_PSC, 5, "READ during step 1")
+    case.samples_to(5630 + lines(5200) + 60)
+    case.abort("ABORT after STEP1")
+    case.samples(40)
+    case.read(srch.REG_STATUS, 1, "READ after ABORT")
+    case.samples(20)
+    case.finish()
+
+    errors = [r.payload[0] & 0xFF for r, _ in case.merged if r.kind == srch.RPT_ERROR]
+    case.require(sorted(set(errors)) == [1, 2, 3, 4, 5, 6], "error codes %s" % errors)
+    step1 = [r for r, _ in case.merged if r.kind == srch.RPT_STEP1]
+    case.require(len(step1) == 1 and step1[0].tag == round_tag, "no STEP1")
+    case.require(not any(r.kind in (srch.RPT_STEP2, srch.RPT_DONE) for r, _ in case.merged), "round not aborted")
+    return case
+
+
+def gaps(dpg):
+    case = Case("gaps", dpg, 20, "Sample gaps and a stopped smp_clk")
+    rng = np.random.default_rng(2020)
+    cells = [dl.Cell(137, 23456, cpich=0.55, psc=0.8, ssc=0.7, data=0.5, data_seed=101),
+             dl.Cell(300, 1001, cpich=0.5, psc=0.6, ssc=0.6)]
+    case.segment(cells, noise=1.4)
+    case.samples(10)
+    case.idle(5)
+    case.write(srch.REG_PSC, [0x00100102], "WRITE of two PSC slots with psc_shift 1")
+    case.samples(385)
+    case.search_round()
+
+    # Two step 1 slots that saturate, and a capture at the same time, all with gaps
+    case.gappy_samples(600, rng)
+    case.capture(1300)
+    case.gappy_samples(700, rng)
+    case.event(4, 25)
+    case.gappy_samples(1000, rng)
+    case.verify(cells[0].group, cells[0].timing)
+    case.path(cells[1].code, 0, (cells[1].timing - 32) % FRAME_SAMPLES)
+    case.gappy_samples(1300 + search.CAPTURE_SIZE - case.n, rng)
+    case.event(4, 3)
+    case.gappy_samples(510 + 2 * SLOT_SAMPLES + lines(5200) + 60 - case.n, rng)
+    case.abort("ABORT after STEP1 and the dwells")
+    case.samples(40)
+    case.finish()
+
+    step1 = [r for r, _ in case.merged if r.kind == srch.RPT_STEP1]
+    case.require(len(step1) == 1 and (step1[0].payload[0] & 0xFFFF) == search.ENERGY_MAX, "no saturated STEP1")
+    verified = case.results(srch.RPT_VERIFY)
+    case.require(len(verified) == 1 and verified[0].job.result["verified"], "cell not verified")
+    return case
+
+
+BUILDERS = {
+    "workload": workload,
+    "search": search_case,
+    "window": window,
+    "frame_edge": frame_edge,
+    "reset_core": reset_core,
+    "reset_smp": reset_smp,
+    "reset_both": reset_both,
+    "backpressure": backpressure,
+    "config": config,
+    "gaps": gaps,
+}
+
+
+# --------------------------------------------------------------------------
+# README
+# --------------------------------------------------------------------------
+
+def readme(cases, dpg):
+    rows = [(c.name, str(c.summary()["lines"]), str(c.summary()["packets"]), str(c.summary()["reports"]),
+             str(c.summary()["optional"]), c.title) for c in cases]
+    total = sum(c.summary()["lines"] for c in cases)
+    rows.append(("Total", str(total), "", "", "", ""))
+    return README_TEXT.format(dpg=dpg, table=rst_table(("Case", "Lines", "Words", "Reports", "Optional",
+                                                        "Content"), rows))
+
+
+def rst_table(titles, rows):
+    widths = [max(len(str(x)) for x in column) for column in zip(titles, *rows)]
+    rule = " ".join("=" * w for w in widths)
+
+    def line(values):
+        return " ".join(str(v).ljust(w) for v, w in zip(values, widths)).rstrip()
+
+    return "\n".join([rule, line(titles), rule] + [line(r) for r in rows] + [rule])
+
+
+README_TEXT = """..
+   ==========================================================================
+   README.rst : testbench cases of srch
+   ==========================================================================
+
+===========================
+Bussum-SRCH testbench cases
+===========================
+
+The files in this folder are generated by ``model/make_cases.py`` from the
+reference model and must not be edited. To change a case, change the generator
+and run ``python3 model/make_cases.py`` (``--desp-per-gen N`` for another
+DESP_PER_GEN). The cases were generated for DESP_PER_GEN = {dpg}.
+
+1 Cases
+=======
+
+Each case is one folder, named by the testbench plusarg ``+test=NAME``. The
+table below gives each case's length in smp_clk lines, the configuration words
+that it sends, the reports that it expects and how many of them may be lost to
+a reset.
+
+{table}
+
+The cases cover the following.
+
+* workload: a capture, then four VERIFY and four PATH jobs, interleaved, all
+  queued while the capture runs. The testbench measures the throughput here.
+* search: a whole search round with one PSC slot and one SSC frame, on a
+  strong cell with four paths and three weaker cells, one of them 40 chips
+  from the strong one. Step 2 runs through the time-base wrap at 76,800.
+* window: one cell with a path at every eighth position, searched with the
+  window moved by 0 to 7 half-chips, so that every position holds a detected
+  path in some job, and a single-path cell at positions 0, 63, 64 and 127.
+  Every profile is read back.
+* frame_edge: cells whose frame starts inside a verification dwell and inside
+  a path search, timings of 76,796, 2 and 10,239, and windows that end at or
+  run through the wrap.
+* reset_core: rst_n of 3 cycles during a dwell while a CAPTURE is held on its
+  last word, then the defaults, a capture and dwells after it, and rst_n while
+  a PROFILE report is on m_axis.
+* reset_smp: smp_rst_n of 2 smp_clk periods at each of the eight FIFO pointer
+  values, the first during a path search, one while a PROFILE report is sent
+  and one while a WRITE is on s_axis, then rst_n with smp_clk stopped, and a
+  capture with dwells on the new time base.
+* reset_both: rst_n and smp_rst_n alone at clk phases 0 to 9 after a sample
+  edge, both together, then a capture with dwells.
+* backpressure: m_axis_tready low for 50,000 cycles while ten dwells, a
+  PROFILE and two READ packets wait. Every report must arrive after it.
+* config: every error code, packets that are too long, register writes and
+  read back, a SEARCH, writes and a second SEARCH during step 1, and ABORT.
+* gaps: runs of smp_valid low and smp_clk stops during a step 1 of two slots
+  whose peaks saturate, and during a capture that overlaps it.
+
+2 Files
+=======
+
+Every file is plain hex for ``$readmemh``, one value per line. The files are
+listed below.
+
+============ =========================================================================
+File         Line content
+============ =========================================================================
+params.hex   Eight 32-bit words: lines of samples.hex, packets.hex, expected.hex and
+             events.hex, DESP_PER_GEN, then three zero words
+samples.hex  One smp_clk cycle: bit 8 smp_valid, bits 7:4 smp_i, bits 3:0 smp_q
+packets.hex  One s_axis word: bits 63:40 gate G, bit 32 tlast, bits 31:0 tdata
+expected.hex One m_axis word: bits 31:0 tdata, bit 32 tlast, bit 33 not compared,
+             bit 34 optional packet
+events.hex   One event: bits 63:40 smp_clk index, bits 39:32 code, bits 31:24 phase
+             in clk cycles, bits 23:0 length
+============ =========================================================================
+
+An events.hex with no events is an empty file.
+
+2.1 Samples and packets
+-----------------------
+
+Line L of samples.hex is driven on smp_clk cycle L, the first edge coming
+1 us after rst_n is released. smp_clk runs at 130.208 ns and clk at
+13.333 ns. A packet may start once G smp_clk cycles have been driven and the
+previous packet has been sent, and all words of one packet carry the same G.
+A packet that rst_n cuts is sent again from its header once the reset has
+been released.
+
+2.2 Expected reports
+--------------------
+
+Reports are listed in the order in which the model sends them. A received
+packet is matched to the first unmatched expected packet with the same header
+word, and its words are compared except those marked not compared. Cycle
+stamps (VERIFY and PATH words 5 and 6), the TIME register and the profile of a
+slot that no path search has written are not compared. A packet marked
+optional may be missing, and if it arrives it must match. Every other expected
+packet must arrive, and no other packet may.
+
+2.3 Events
+----------
+
+The events are listed below. The phase delays the event by that many clk
+cycles after the smp_clk edge of its index.
+
+==== ======================================================================
+Code Event
+==== ======================================================================
+1    rst_n low for the length in clk cycles
+2    smp_rst_n low for the length in smp_clk periods
+3    rst_n and smp_rst_n low together and released together
+4    smp_clk stopped for the length in smp_clk periods, from the cycle of the
+     index, no sample being lost
+5    m_axis_tready low for the length in clk cycles
+6    smp_clk stopped at the index, rst_n low for the length in clk cycles, and
+     smp_clk started again 64 clk cycles after the release
+==== ======================================================================
+
+Code 3 is given a length of 20. The cases hold for a length counted in clk
+cycles (more than two smp_clk periods) or in smp_clk periods. After every
+reset, smp_valid stays low for at least 24 smp_clk cycles past the release, so
+the first sample after it has time base 0.
+
+3 Model
+=======
+
+The model (model/srch.py) computes every report from the samples, packets and
+events, and runs each case at an early and a late timing corner. The corners
+differ in the bench and FIFO latencies, the dwell, pick and decoder times
+(from the minimum to the throughput limits), and the depths of the dwell
+report FIFO and the configuration response queue. A case is written only if
+both corners give the same reports, so that no compared outcome rests on a
+cycle count. A report that a reset may cut at either corner is marked
+optional. Each case then runs at least 40 smp_clk cycles past the last report
+of the late corner.
+
+The model decides the points that the interface specification leaves open as
+follows.
+
+* The hypothesis index in VERIFY and PATH reports of a round is the
+  candidate's index in STEP1 order.
+* The strongest path is the lowest position with the largest profile value
+  over all 128 positions, also when no path is detected.
+* A verification timing T - floor(DESP_PER_GEN / 2) below 0 wraps to the end
+  of the frame, and so do the refined timing and W + 127.
+* ABORT sends no report, and a round that is aborted or restarted sends no
+  DONE.
+* rst_n alone and rst_n with smp_clk stopped send no STATUS report. After
+  both resets together a STATUS report may follow.
+* A WRITE with a length field of 1 (no register) fails with code 2, and a
+  register address past 0x0F is any register that a READ or WRITE reaches.
+* A CAPTURE packet can run during step 1 of a search round.
+* psc_slots, psc_shift and psc_excl are latched at the first sample of step
+  1, and ssc_frames and ssc_shift at the first sample of step 2. ver_thr,
+  prf_shift and path_thr are latched when a dwell is dispatched, and ps_pre,
+  auto_path and SLOT when the round queues a path search.
+* A profile slot counts as unwritten again after rst_n.
+"""
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--desp-per-gen", type=int, default=8)
+    parser.add_argument("--out", type=pathlib.Path, default=CASES)
+    parser.add_argument("--trace", action="store_true", help="print the timeline of each case")
+    parser.add_argument("names", nargs="*", default=list(BUILDERS))
+    args = parser.parse_args()
+
+    built = []
+    for name in args.names:
+        case = BUILDERS[name](args.desp_per_gen)
+        case.save(args.out / name)
+        print("%-13s %s" % (name, case.summary()))
+        if args.trace:
+            case.print_trace()
+        built.append(case)
+    if set(args.names) == set(BUILDERS):
+        (args.out / "README.rst").write_text(readme(built, args.desp_per_gen))
+        print("total lines %d" % sum(c.line for c in built))
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,170 @@
+# ==========================================================================
+# test_model.py : self-checks of the reference model
+# ==========================================================================
+
+import math
+
+import numpy as np
+import pytest
+
+import downlink as dl
+import gold
+import search
+import srch
+import tables
+from tables import FRAME_CHIPS, SSC_ALLOCATION, log2q
+
+PERIOD = (1 << 18) - 1
+
+
+# --------------------------------------------------------------------------
+# Scrambling codes against TS 25.213 section 5.2.2
+# --------------------------------------------------------------------------
+
+def direct_sequences():
+    x = [0] * (PERIOD + 18)
+    y = [0] * (PERIOD + 18)
+    x[0] = 1
+    for i in range(18):
+        y[i] = 1
+    for i in range(PERIOD):
+        x[i + 18] = x[i + 7] ^ x[i]
+        y[i + 18] = y[i + 10] ^ y[i + 7] ^ y[i + 5] ^ y[i]
+    return np.array(x[:PERIOD]), np.array(y[:PERIOD])
+
+
+@pytest.fixture(scope="module")
+def sequences():
+    return direct_sequences()
+
+
+def direct_code(sequences, code, first, count):
+    """S_dl,n(i) = Z_n(i) + j Z_n((i + 131,072) mod (2^18 - 1))."""
+    x, y = sequences
+    i = first + np.arange(count)
+    z = lambda k: x[(k + code) % PERIOD] ^ y[k % PERIOD]
+    return 1 - 2 * z(i), 1 - 2 * z(i + 131072)
+
+
+@pytest.mark.parametrize("code", [0, 16, 1000, 8176, 8191])
+def test_frame_code_matches_the_standard(sequences, code):
+    chips_i, chips_q = gold.frame_code(code)
+    want_i, want_q = direct_code(sequences, code, 0, FRAME_CHIPS)
+    assert (chips_i == want_i).all()
+    assert (chips_q == want_q).all()
+
+
+@pytest.mark.parametrize("code, phase", [(16, 0), (5, 1001), (4000, 12800), (8176, 38144), (8191, 38390)])
+def test_generator_jump_ahead_and_frame_restart(sequences, code, phase):
+    chips_i, chips_q = gold.CodeGenerator(code, phase).chips(1536)
+    index = (phase + np.arange(1536)) % FRAME_CHIPS
+    want_i, want_q = direct_code(sequences, code, 0, FRAME_CHIPS)
+    assert (chips_i == want_i[index]).all()
+    assert (chips_q == want_q[index]).all()
+
+
+# --------------------------------------------------------------------------
+# Tables
+# --------------------------------------------------------------------------
+
+def test_ssc_allocation_is_comma_free():
+    words = [tuple(row) for row in SSC_ALLOCATION]
+    assert len(words) == 64 and all(len(w) == 15 for w in words)
+    seen = {}
+    for g, word in enumerate(words):
+        for s in range(15):
+            shifted = word[s:] + word[:s]
+            assert shifted not in seen, "group %d shift %d equals group %d shift %d" % ((g, s) + seen[shifted])
+            seen[shifted] = (g, s)
+
+
+def blocks(notation, block):
+    """Chips of a sequence written in blocks, as TS 25.213 section 5.2.3 does."""
+    chips = []
+    for item in notation.split():
+        sign = -1 if item.startswith("-") else 1
+        chips += [sign * v for v in block]
+    return tuple(chips)
+
+
+def test_sync_codes_follow_the_standard_notation():
+    a = (1, 1, 1, 1, 1, 1, -1, -1, 1, -1, 1, -1, 1, -1, -1, 1)
+    b = a[:8] + tuple(-v for v in a[8:])
+    assert tables.PSC == blocks("a a a -a -a a -a -a a a a -a a -a a a", a)
+    assert tables.SSC_Z == blocks("b b b -b b b -b -b b -b b -b -b -b -b -b", b)
+
+
+def test_log2q_within_one_unit():
+    # The table gives 142 at f = 119 against 140.99, so the bound is 1.01.
+    # Bits below the eight after the leading one are dropped, so x is compared
+    # with its value truncated to nine significant bits.
+    for x in range(1, 1 << 20):
+        k = x.bit_length() - 1
+        truncated = (x >> max(0, k - 8)) << max(0, k - 8)
+        assert abs(log2q(x) - 256 * math.log2(truncated)) <= 1.01, x
+
+
+# --------------------------------------------------------------------------
+# Search arithmetic
+# --------------------------------------------------------------------------
+
+def test_peak_picker_keeps_peaks_apart():
+    values = np.zeros(2560, dtype=np.int64)
+    values[100] = 900
+    values[110] = 800                     # inside the exclusion zone of 100
+    values[2555] = 700                    # 9 chips from 4, across the wrap
+    values[4] = 750
+    values[[300, 600, 900, 1200, 1500, 1800]] = [10, 20, 30, 40, 50, 60]
+    values[2000] = 5
+    picked = search.pick_peaks(values, 16)
+    assert picked[:2] == [(100, 900), (4, 750)]
+    assert [p for p, _ in picked] == [100, 4, 1800, 1500, 1200, 900, 600, 300]
+
+
+def test_a_cell_is_found_at_its_code_group_and_timing():
+    cell = dl.Cell(213, 2 * 5120 * 3 + 1501, [dl.Path(0, 1.0), dl.Path(6, 0.5, 1.0)], cpich=0.5, psc=0.7,
+                   ssc=0.7, data=0.5)
+    samples_i, samples_q = dl.samples([cell], 90000, noise=1.2, seed=3)
+
+    accumulated = search.slot_energy(samples_i, samples_q, 510, 1, 6)
+    position, _ = search.pick_peaks(accumulated, 16)[0]
+    assert position == (cell.timing % 5120) // 2
+
+    energies = search.code_energy(samples_i, samples_q, 10240, 10240, position, 1, 7)
+    group, shift, _ = search.decode(energies)
+    frame_timing = 5120 * shift + 2 * position
+    assert group == cell.group
+    assert frame_timing == cell.timing - 1
+
+    first = 20000
+    buffer_i = samples_i[first:first + 4096]
+    buffer_q = samples_q[first:first + 4096]
+    capture = (buffer_i, buffer_q, first, int((buffer_i ** 2 + buffer_q ** 2).sum()))
+    result = search.verification(capture, group, frame_timing, 8, 64)
+    assert result["verified"]
+    assert result["code"] == cell.code
+    assert result["timing"] == cell.timing
+
+    profile = search.path_search(capture, result["code"], result["timing"] - 32, 8, 4, 96)
+    assert profile["strongest"] == 32
+    assert 38 in profile["detected"]
+
+
+# --------------------------------------------------------------------------
+# Packets
+# --------------------------------------------------------------------------
+
+@pytest.mark.parametrize("words, code", [
+    ([0x55000001], 1),
+    ([0x20020002, 0, 0], 2),
+    ([0x12010003], 3),
+    ([0x21020004, 16, 0, 0], 4),
+    ([0x12010005, 76800], 5),
+    ([0x02010006, 0x040D], 5),
+    ([0x01120007] + [0] * 18, 5),
+    ([0x02010008, 0x040C], 0),
+])
+def test_packet_checks_in_table_order(words, code):
+    samples = (np.zeros(1, dtype=bool), np.zeros(1, dtype=np.int64), np.zeros(1, dtype=np.int64))
+    model = srch.Srch(samples, [], [], 8, srch.corners(8)[0])
+    assert model.check_packet(srch.Packet(0, words))[0] == code
