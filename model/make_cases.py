@@ -850,8 +850,8 @@ follows.
 
 * The hypothesis index in VERIFY and PATH reports of a round is the
   candidate's index in STEP1 order.
-* The strongest path is the lowest position with the largest profile value
-  over all 128 positions, also when no path is detected.
+* The strongest path is the lowest detected position with the largest
+  profile value. With no detected path the position and value are 0.
 * A verification timing T - floor(DESP_PER_GEN / 2) below 0 wraps to the end
   of the frame, and so do the refined timing and W + 127.
 * ABORT sends no report, and a round that is aborted or restarted sends no

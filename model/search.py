@@ -209,7 +209,7 @@ def path_search(capture, code, window_start, desp_per_gen, prf_shift, path_thr):
         spread = math.isqrt((256 * (s0 * s2 - s1 * s1)) // (s0 * s0))
     else:
         spread = 0
-    strongest = profile.index(max(profile))
+    strongest = max(paths, key=lambda p: (profile[p], -p)) if paths else 0
     if s0 == 0 or power == 0:
         ecio = ECIO_NONE
     else:
@@ -221,7 +221,7 @@ def path_search(capture, code, window_start, desp_per_gen, prf_shift, path_thr):
         "paths": len(paths),
         "detected": paths,
         "strongest": strongest,
-        "strongest_value": profile[strongest],
+        "strongest_value": profile[strongest] if paths else 0,
         "spread": spread,
         "ecio": ecio,
         "floor": min(floor, ENERGY_MAX),
