@@ -1,0 +1,767 @@
+// ============================================================================
+// srch_cfg_rx.sv : configuration packet parser and register file
+// ============================================================================
+
+module srch_cfg_rx #(
+  parameter int DESP_PER_GEN = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic [31:0] s_axis_tdata,
+  input  logic        s_axis_tvalid,
+  input  logic        s_axis_tlast,
+  output logic        s_axis_tready,
+
+  input  logic        overflow_pulse,
+  input  logic        smp_restart,
+  input  logic [16:0] hc_next,
+
+  input  logic        job_space,
+  input  logic        cap_free,
+  input  logic        round_busy,
+  input  logic        cap_valid,
+  input  logic        slot_inc,
+  output logic        cfg_job_claim,
+
+  output logic        cmd_search,
+  output logic        cmd_abort,
+  output logic        cmd_capture,
+  output logic        cmd_verify,
+  output logic        cmd_path,
+  output logic [15:0] cmd_tag,
+  output logic [16:0] cmd_timing,
+  output logic [12:0] cmd_code,
+  output logic [5:0]  cmd_group,
+  output logic [3:0]  cmd_slot,
+
+  output logic [3:0]  psc_slots,
+  output logic [3:0]  psc_shift,
+  output logic [5:0]  psc_excl,
+  output logic [3:0]  ssc_frames,
+  output logic [3:0]  ssc_shift,
+  output logic [7:0]  ver_thr,
+  output logic [2:0]  prf_shift,
+  output logic [7:0]  path_thr,
+  output logic [7:0]  ps_pre,
+  output logic        auto_path,
+  output logic [3:0]  slot,
+
+  output logic        cfg_rpt_valid,
+  output logic [31:0] cfg_rpt_data,
+  output logic        cfg_rpt_last,
+  input  logic        cfg_rpt_take,
+
+  output logic        prof_req,
+  output logic [3:0]  prof_slot,
+  output logic [15:0] prof_tag,
+  input  logic        prof_busy
+);
+
+  localparam logic [7:0]  OP_WRITE   = 8'h01;
+  localparam logic [7:0]  OP_READ    = 8'h02;
+  localparam logic [7:0]  OP_SEARCH  = 8'h10;
+  localparam logic [7:0]  OP_ABORT   = 8'h11;
+  localparam logic [7:0]  OP_CAPTURE = 8'h12;
+  localparam logic [7:0]  OP_VERIFY  = 8'h20;
+  localparam logic [7:0]  OP_PATH    = 8'h21;
+  localparam logic [7:0]  OP_PROFILE = 8'h30;
+  localparam logic [16:0] FRAME_LEN  = 17'd76800;
+
+  localparam logic [2:0] C_NONE    = 3'd0;
+  localparam logic [2:0] C_READ    = 3'd1;
+  localparam logic [2:0] C_JOB     = 3'd2;
+  localparam logic [2:0] C_CAPTURE = 3'd3;
+  localparam logic [2:0] C_PROFILE = 3'd4;
+
+  // ==========================================================================
+  // Input and skid registers
+  // ==========================================================================
+
+  logic        accept;
+  logic        in_valid;
+  logic [31:0] in_data;
+  logic        in_last;
+  logic        skid_valid;
+  logic [31:0] skid_data;
+  logic        skid_last;
+  logic        skid_valid_next;
+  logic        in_take;
+  logic        stall;
+
+  assign accept          = s_axis_tvalid & s_axis_tready;
+  assign in_take         = in_valid & ~stall;
+  assign skid_valid_next = skid_valid ? ~in_take : (accept & in_valid & ~in_take);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid   <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid_next;
+      if (skid_valid) begin
+        in_valid <= 1'b1;
+      end else if (accept) begin
+        in_valid <= 1'b1;
+      end else if (in_take) begin
+        in_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_valid) begin
+      if (in_take) begin
+        in_data <= skid_data;
+        in_last <= skid_last;
+      end
+    end else if (accept) begin
+      if (~in_valid | in_take) begin
+        in_data <= s_axis_tdata;
+        in_last <= s_axis_tlast;
+      end else begin
+        skid_data <= s_axis_tdata;
+        skid_last <= s_axis_tlast;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Ready prediction
+  // ==========================================================================
+
+  // The boundary tracks which accepted word is the last stated word of a
+  // packet whose action can block, so that s_axis_tready is already low when
+  // that word arrives. The parser still stalls on any word whose action it
+  // cannot take, which covers the races that prediction misses.
+  logic       track_in_packet;
+  logic [2:0] track_class;
+  logic       track_path_first;
+  logic       track_in_packet_next;
+  logic [2:0] track_class_next;
+  logic       track_path_first_next;
+  logic [7:0] arrive_opcode;
+  logic [7:0] arrive_length;
+  logic       class_blocked;
+  logic       response_valid;
+  logic       response_fill;
+
+  assign arrive_opcode = s_axis_tdata[31:24];
+  assign arrive_length = s_axis_tdata[23:16];
+
+  always_comb begin
+    track_in_packet_next  = track_in_packet;
+    track_class_next      = track_class;
+    track_path_first_next = track_path_first;
+    if (accept) begin
+      if (~track_in_packet) begin
+        track_in_packet_next  = ~s_axis_tlast;
+        track_class_next      = C_NONE;
+        track_path_first_next = 1'b0;
+        if (~s_axis_tlast & (arrive_length == 8'd1)) begin
+          case (arrive_opcode)
+            OP_READ: begin
+              track_class_next = C_READ;
+            end
+            OP_VERIFY: begin
+              track_class_next = C_JOB;
+            end
+            OP_CAPTURE: begin
+              track_class_next = C_CAPTURE;
+            end
+            OP_PROFILE: begin
+              track_class_next = C_PROFILE;
+            end
+            default: begin
+              track_class_next = C_NONE;
+            end
+          endcase
+        end
+        if (~s_axis_tlast & (arrive_length == 8'd2) & (arrive_opcode == OP_PATH)) begin
+          track_path_first_next = 1'b1;
+        end
+      end else begin
+        track_in_packet_next  = ~s_axis_tlast;
+        track_class_next      = (~s_axis_tlast & track_path_first) ? C_JOB : C_NONE;
+        track_path_first_next = 1'b0;
+      end
+    end
+  end
+
+  // a command issued in this cycle counts as taking its resource
+  always_comb begin
+    case (track_class_next)
+      C_READ: begin
+        class_blocked = response_valid | response_fill;
+      end
+      C_JOB: begin
+        class_blocked = ~job_space | cmd_verify | cmd_path;
+      end
+      C_CAPTURE: begin
+        class_blocked = ~cap_free | cmd_capture;
+      end
+      C_PROFILE: begin
+        class_blocked = prof_busy | prof_req;
+      end
+      default: begin
+        class_blocked = 1'b0;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_in_packet  <= 1'b0;
+      track_class      <= C_NONE;
+      track_path_first <= 1'b0;
+      s_axis_tready    <= 1'b0;
+    end else begin
+      track_in_packet  <= track_in_packet_next;
+      track_class      <= track_class_next;
+      track_path_first <= track_path_first_next;
+      s_axis_tready    <= ~skid_valid_next & ~class_blocked;
+    end
+  end
+
+  // ==========================================================================
+  // Parser
+  // ==========================================================================
+
+  logic        parse_in_packet;
+  logic        parse_discard;
+  logic [7:0]  parse_opcode;
+  logic [7:0]  parse_length;
+  logic [15:0] parse_tag;
+  logic [7:0]  parse_index;
+  logic [2:0]  parse_error;
+  logic        parse_field_bad;
+  logic [12:0] field_code;
+  logic [3:0]  field_slot;
+  logic [7:0]  write_addr;
+
+  logic [7:0]  header_opcode;
+  logic [7:0]  header_length;
+  logic        header_known;
+  logic        header_length_ok;
+  logic [2:0]  header_error;
+  logic        word_timing_bad;
+  logic        word_bad;
+  logic        at_last_stated;
+  logic        is_write_data;
+
+  logic        end_error;
+  logic [2:0]  end_code;
+  logic        end_exec;
+  logic        end_packet;
+  logic        start_discard;
+  logic [2:0]  discard_code;
+  logic        enter_packet;
+  logic        exec_ok;
+  logic        response_read;
+  logic        write_commit;
+
+  assign header_opcode = in_data[31:24];
+  assign header_length = in_data[23:16];
+
+  always_comb begin
+    header_known     = 1'b1;
+    header_length_ok = 1'b0;
+    case (header_opcode)
+      OP_WRITE: begin
+        header_length_ok = (header_length >= 8'd2);
+      end
+      OP_READ, OP_CAPTURE, OP_VERIFY, OP_PROFILE: begin
+        header_length_ok = (header_length == 8'd1);
+      end
+      OP_SEARCH, OP_ABORT: begin
+        header_length_ok = (header_length == 8'd0);
+      end
+      OP_PATH: begin
+        header_length_ok = (header_length == 8'd2);
+      end
+      default: begin
+        header_known = 1'b0;
+      end
+    endcase
+  end
+
+  assign header_error = ~header_known ? 3'd1 : (~header_length_ok ? 3'd2 : 3'd0);
+
+  // field ranges of the payload word now at the parser
+  assign word_timing_bad = (in_data[16:0] >= FRAME_LEN);
+  assign at_last_stated  = (parse_index == parse_length);
+  assign is_write_data   = (parse_opcode == OP_WRITE) & (parse_index >= 8'd2);
+
+  always_comb begin
+    word_bad = 1'b0;
+    case (parse_opcode)
+      OP_WRITE: begin
+        if (parse_index == 8'd1) begin
+          word_bad = ({1'b0, in_data[7:0]} + {1'b0, parse_length}) > 9'd17;
+        end
+      end
+      OP_READ: begin
+        word_bad = (in_data[12:8] == 5'd0) | (in_data[12:8] > 5'd16)
+                 | (({1'b0, in_data[7:0]} + {4'd0, in_data[12:8]}) > 9'd16);
+      end
+      OP_CAPTURE, OP_VERIFY: begin
+        word_bad = word_timing_bad;
+      end
+      OP_PATH: begin
+        word_bad = (parse_index == 8'd2) & word_timing_bad;
+      end
+      default: begin
+        word_bad = 1'b0;
+      end
+    endcase
+  end
+
+  // outcome of the word at the parser
+  always_comb begin
+    end_error     = 1'b0;
+    end_code      = 3'd0;
+    end_exec      = 1'b0;
+    start_discard = 1'b0;
+    discard_code  = 3'd0;
+    enter_packet  = 1'b0;
+    if (~parse_in_packet) begin
+      if (in_last) begin
+        if (header_error != 3'd0) begin
+          end_error = 1'b1;
+          end_code  = header_error;
+        end else if (header_length != 8'd0) begin
+          end_error = 1'b1;
+          end_code  = 3'd3;
+        end else if ((header_opcode == OP_SEARCH) & round_busy) begin
+          end_error = 1'b1;
+          end_code  = 3'd6;
+        end else begin
+          end_exec = 1'b1;
+        end
+      end else if (header_error != 3'd0) begin
+        start_discard = 1'b1;
+        discard_code  = header_error;
+      end else if (header_length == 8'd0) begin
+        start_discard = 1'b1;
+        discard_code  = 3'd4;
+      end else begin
+        enter_packet = 1'b1;
+      end
+    end else if (parse_discard) begin
+      if (in_last) begin
+        end_error = 1'b1;
+        end_code  = parse_error;
+      end
+    end else if (in_last & ~at_last_stated) begin
+      end_error = 1'b1;
+      end_code  = 3'd3;
+    end else if (~in_last & at_last_stated) begin
+      start_discard = 1'b1;
+      discard_code  = 3'd4;
+    end else if (in_last) begin
+      if (parse_field_bad | word_bad) begin
+        end_error = 1'b1;
+        end_code  = 3'd5;
+      end else begin
+        end_exec = 1'b1;
+      end
+    end
+  end
+
+  assign end_packet    = end_error | end_exec;
+  assign response_fill = in_take & (end_error | response_read);
+
+  // actions that wait hold the word at the parser
+  always_comb begin
+    exec_ok = 1'b1;
+    case (parse_in_packet ? parse_opcode : header_opcode)
+      OP_READ: begin
+        exec_ok = ~response_valid;
+      end
+      OP_CAPTURE: begin
+        exec_ok = cap_free;
+      end
+      OP_VERIFY, OP_PATH: begin
+        exec_ok = job_space;
+      end
+      OP_PROFILE: begin
+        exec_ok = ~prof_busy;
+      end
+      default: begin
+        exec_ok = 1'b1;
+      end
+    endcase
+  end
+
+  assign stall = in_valid & ((end_error & response_valid) | (end_exec & ~exec_ok));
+
+  assign cmd_search    = in_take & end_exec & ~parse_in_packet & (header_opcode == OP_SEARCH);
+  assign cmd_abort     = in_take & end_exec & ~parse_in_packet & (header_opcode == OP_ABORT);
+  assign cmd_capture   = in_take & end_exec & parse_in_packet & (parse_opcode == OP_CAPTURE);
+  assign cmd_verify    = in_take & end_exec & parse_in_packet & (parse_opcode == OP_VERIFY);
+  assign cmd_path      = in_take & end_exec & parse_in_packet & (parse_opcode == OP_PATH);
+  assign prof_req      = in_take & end_exec & parse_in_packet & (parse_opcode == OP_PROFILE);
+  assign response_read = in_take & end_exec & parse_in_packet & (parse_opcode == OP_READ);
+  assign write_commit  = in_take & end_exec & parse_in_packet & (parse_opcode == OP_WRITE);
+
+  // timing in bits 16:0 of the last word of CAPTURE, VERIFY and PATH
+  assign cmd_tag    = parse_in_packet ? parse_tag : in_data[15:0];
+  assign cmd_timing = in_data[16:0];
+  assign cmd_group  = in_data[22:17];
+  assign cmd_code   = field_code;
+  assign cmd_slot   = field_slot;
+  assign prof_slot  = in_data[3:0];
+  assign prof_tag   = parse_tag;
+
+  assign cfg_job_claim = (track_in_packet & ((track_class == C_JOB) | track_path_first))
+                       | (parse_in_packet & ~parse_discard & ((parse_opcode == OP_VERIFY) | (parse_opcode == OP_PATH)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parse_in_packet <= 1'b0;
+      parse_discard   <= 1'b0;
+      parse_opcode    <= '0;
+      parse_length    <= '0;
+      parse_tag       <= '0;
+      parse_index     <= '0;
+      parse_error     <= '0;
+      parse_field_bad <= 1'b0;
+      field_code      <= '0;
+      field_slot      <= '0;
+      write_addr      <= '0;
+    end else if (in_take) begin
+      if (~parse_in_packet) begin
+        parse_opcode    <= header_opcode;
+        parse_length    <= header_length;
+        parse_tag       <= in_data[15:0];
+        parse_index     <= 8'd1;
+        parse_field_bad <= (header_opcode == OP_WRITE) & (header_length > 8'd17);
+      end else begin
+        parse_index     <= parse_index + 8'd1;
+        parse_field_bad <= parse_field_bad | word_bad;
+        if ((parse_opcode == OP_PATH) & (parse_index == 8'd1)) begin
+          field_code <= in_data[12:0];
+          field_slot <= in_data[19:16];
+        end
+        if ((parse_opcode == OP_WRITE) & (parse_index == 8'd1)) begin
+          write_addr <= in_data[7:0];
+        end else if (is_write_data) begin
+          write_addr <= write_addr + 8'd1;
+        end
+      end
+
+      if (end_packet) begin
+        parse_in_packet <= 1'b0;
+        parse_discard   <= 1'b0;
+      end else if (start_discard) begin
+        parse_in_packet <= 1'b1;
+        parse_discard   <= 1'b1;
+        parse_error     <= discard_code;
+      end else if (enter_packet) begin
+        parse_in_packet <= 1'b1;
+        parse_discard   <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register file
+  // ==========================================================================
+
+  logic [13:0] stage_psc;
+  logic [7:0]  stage_ssc;
+  logic [7:0]  stage_ver;
+  logic [19:0] stage_path;
+  logic [1:0]  stage_clear;
+  logic [3:0]  stage_slot;
+  logic [7:2]  stage_written;
+  logic        commit;
+  logic        stage_write;
+  logic        restart_seen;
+  logic        restart_rise;
+  logic        overflow_flag;
+  logic        restart_flag;
+  logic [3:0]  status_bits;
+  logic [3:0]  write_slots;
+  logic [3:0]  write_frames;
+
+  assign stage_write  = in_take & parse_in_packet & ~parse_discard & is_write_data & (write_addr[7:4] == 4'd0);
+  assign restart_rise = smp_restart & ~restart_seen;
+  assign status_bits  = {cap_valid, round_busy, restart_flag, overflow_flag};
+  assign write_slots  = (in_data[3:0] == 4'd0) ? 4'd1 : in_data[3:0];
+  assign write_frames = (in_data[3:0] == 4'd0) ? 4'd1 : ((in_data[3:0] > 4'd8) ? 4'd8 : in_data[3:0]);
+
+  // staging, so that a WRITE that fails changes nothing
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_psc     <= '0;
+      stage_ssc     <= '0;
+      stage_ver     <= '0;
+      stage_path    <= '0;
+      stage_clear   <= '0;
+      stage_slot    <= '0;
+      stage_written <= '0;
+      commit        <= 1'b0;
+    end else begin
+      commit <= write_commit;
+      if (in_take & ~parse_in_packet) begin
+        stage_written <= '0;
+      end else if (stage_write) begin
+        case (write_addr[3:0])
+          4'h2: begin
+            stage_psc        <= {in_data[21:16], in_data[11:8], write_slots};
+            stage_written[2] <= 1'b1;
+          end
+          4'h3: begin
+            stage_ssc        <= {in_data[11:8], write_frames};
+            stage_written[3] <= 1'b1;
+          end
+          4'h4: begin
+            stage_ver        <= in_data[7:0];
+            stage_written[4] <= 1'b1;
+          end
+          4'h5: begin
+            stage_path       <= {in_data[31], in_data[23:16], in_data[15:8], in_data[2:0]};
+            stage_written[5] <= 1'b1;
+          end
+          4'h6: begin
+            stage_clear      <= in_data[1:0];
+            stage_written[6] <= 1'b1;
+          end
+          4'h7: begin
+            stage_slot       <= in_data[3:0];
+            stage_written[7] <= 1'b1;
+          end
+          default: begin
+            stage_written <= stage_written;
+          end
+        endcase
+      end
+    end
+  end
+
+  // live registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      psc_slots     <= 4'd1;
+      psc_shift     <= 4'd6;
+      psc_excl      <= 6'd16;
+      ssc_frames    <= 4'd1;
+      ssc_shift     <= 4'd7;
+      ver_thr       <= 8'h40;
+      prf_shift     <= 3'd4;
+      path_thr      <= 8'h60;
+      ps_pre        <= 8'h20;
+      auto_path     <= 1'b1;
+      slot          <= 4'd0;
+      overflow_flag <= 1'b0;
+      restart_flag  <= 1'b0;
+      restart_seen  <= 1'b0;
+    end else begin
+      restart_seen <= smp_restart;
+
+      if (commit & stage_written[2]) begin
+        psc_slots <= stage_psc[3:0];
+        psc_shift <= stage_psc[7:4];
+        psc_excl  <= stage_psc[13:8];
+      end
+      if (commit & stage_written[3]) begin
+        ssc_frames <= stage_ssc[3:0];
+        ssc_shift  <= stage_ssc[7:4];
+      end
+      if (commit & stage_written[4]) begin
+        ver_thr <= stage_ver;
+      end
+      if (commit & stage_written[5]) begin
+        prf_shift <= stage_path[2:0];
+        path_thr  <= stage_path[10:3];
+        ps_pre    <= stage_path[18:11];
+        auto_path <= stage_path[19];
+      end
+
+      // a host write wins over the automatic increment
+      if (commit & stage_written[7]) begin
+        slot <= stage_slot;
+      end else if (slot_inc) begin
+        slot <= slot + 4'd1;
+      end
+
+      // a flag raised in the cycle of its clear stays set
+      if (overflow_pulse) begin
+        overflow_flag <= 1'b1;
+      end else if (commit & stage_written[6] & stage_clear[0]) begin
+        overflow_flag <= 1'b0;
+      end
+      if (restart_rise) begin
+        restart_flag <= 1'b1;
+      end else if (commit & stage_written[6] & stage_clear[1]) begin
+        restart_flag <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Read snapshot
+  // ==========================================================================
+
+  logic        snapshot_gclk;
+  logic [13:0] snapshot_psc;
+  logic [7:0]  snapshot_ssc;
+  logic [7:0]  snapshot_ver;
+  logic [19:0] snapshot_path;
+  logic [3:0]  snapshot_status;
+  logic [3:0]  snapshot_slot;
+  logic [16:0] snapshot_time;
+
+  srch_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (response_read),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_gclk)
+  );
+
+  always_ff @(posedge snapshot_gclk) begin
+    snapshot_psc    <= {psc_excl, psc_shift, psc_slots};
+    snapshot_ssc    <= {ssc_shift, ssc_frames};
+    snapshot_ver    <= ver_thr;
+    snapshot_path   <= {auto_path, ps_pre, path_thr, prf_shift};
+    snapshot_status <= status_bits;
+    snapshot_slot   <= slot;
+    snapshot_time   <= hc_next;
+  end
+
+  // ==========================================================================
+  // Responses
+  // ==========================================================================
+
+  logic        response_error;
+  logic [15:0] response_tag;
+  logic [2:0]  response_code;
+  logic [7:0]  response_opcode;
+  logic [3:0]  response_addr;
+  logic [4:0]  response_count;
+  logic        status_pending;
+  logic [4:0]  out_index;
+  logic        out_status_q;
+  logic        out_status;
+  logic [4:0]  out_length;
+  logic [3:0]  read_addr;
+  logic [31:0] read_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_valid  <= 1'b0;
+      response_error  <= 1'b0;
+      response_tag    <= '0;
+      response_code   <= '0;
+      response_opcode <= '0;
+      response_addr   <= '0;
+      response_count  <= '0;
+    end else begin
+      if (in_take & end_error) begin
+        response_valid  <= 1'b1;
+        response_error  <= 1'b1;
+        response_tag    <= parse_in_packet ? parse_tag : in_data[15:0];
+        response_code   <= end_code;
+        response_opcode <= parse_in_packet ? parse_opcode : header_opcode;
+      end else if (response_read) begin
+        response_valid <= 1'b1;
+        response_error <= 1'b0;
+        response_tag   <= parse_tag;
+        response_addr  <= in_data[3:0];
+        response_count <= in_data[12:8];
+      end else if (cfg_rpt_take & cfg_rpt_last & ~out_status) begin
+        response_valid <= 1'b0;
+      end
+    end
+  end
+
+  assign out_status = (out_index == 5'd0) ? status_pending : out_status_q;
+  assign out_length = (out_status | response_error) ? 5'd1 : response_count;
+  assign read_addr  = response_addr + 4'(out_index - 5'd1);
+
+  always_comb begin
+    case (read_addr)
+      4'h0: begin
+        read_word = 32'h53524348;
+      end
+      4'h1: begin
+        read_word = {24'd0, 8'(DESP_PER_GEN)};
+      end
+      4'h2: begin
+        read_word = {10'd0, snapshot_psc[13:8], 4'd0, snapshot_psc[7:4], 4'd0, snapshot_psc[3:0]};
+      end
+      4'h3: begin
+        read_word = {20'd0, snapshot_ssc[7:4], 4'd0, snapshot_ssc[3:0]};
+      end
+      4'h4: begin
+        read_word = {24'd0, snapshot_ver};
+      end
+      4'h5: begin
+        read_word = {snapshot_path[19], 7'd0, snapshot_path[18:11], snapshot_path[10:3], 5'd0, snapshot_path[2:0]};
+      end
+      4'h6: begin
+        read_word = {28'd0, snapshot_status};
+      end
+      4'h7: begin
+        read_word = {28'd0, snapshot_slot};
+      end
+      4'h8: begin
+        read_word = {15'd0, snapshot_time};
+      end
+      default: begin
+        read_word = 32'd0;
+      end
+    endcase
+  end
+
+  always_comb begin
+    if (out_index == 5'd0) begin
+      if (out_status) begin
+        cfg_rpt_data = {8'h83, 8'd1, 16'd0};
+      end else if (response_error) begin
+        cfg_rpt_data = {8'h82, 8'd1, response_tag};
+      end else begin
+        cfg_rpt_data = {8'h81, 3'd0, response_count, response_tag};
+      end
+    end else if (out_status) begin
+      cfg_rpt_data = {28'd0, status_bits};
+    end else if (response_error) begin
+      cfg_rpt_data = {16'd0, response_opcode, 5'd0, response_code};
+    end else begin
+      cfg_rpt_data = read_word;
+    end
+  end
+
+  assign cfg_rpt_valid = status_pending | response_valid;
+  assign cfg_rpt_last  = (out_index == out_length);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_pending <= 1'b0;
+      out_index      <= '0;
+      out_status_q   <= 1'b0;
+    end else begin
+      if (restart_rise) begin
+        status_pending <= 1'b1;
+      end else if (cfg_rpt_take & cfg_rpt_last & out_status) begin
+        status_pending <= 1'b0;
+      end
+
+      if (cfg_rpt_take) begin
+        out_index <= cfg_rpt_last ? 5'd0 : out_index + 5'd1;
+        if (out_index == 5'd0) begin
+          out_status_q <= status_pending;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Protocol checks
+  // ==========================================================================
+
+  no_accept_when_full: assert property (@(posedge clk) disable iff (!rst_n) !(accept & skid_valid));
+
+endmodule
