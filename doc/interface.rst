@@ -208,7 +208,7 @@ next step or dwell that latches it.
 Address Name      Type Reset    Fields
 ======= ========= ==== ======== =============================================================
 0x00    ID        RO   53524348 Identifier
-0x01    BUILD     RO   00000008 Bits 7:0 DESP_PER_GEN (8 shown), bits 15:8 revision (0 base, 1 final)
+0x01    BUILD     RO   00000004 Bits 7:0 DESP_PER_GEN (4 shown), bits 15:8 revision (0 base, 1 final)
 0x02    PSC       RW   00100601 Bits 3:0 psc_slots (1 to 15, 0 reads as 1), bits 11:8 psc_shift,
                                 bits 21:16 psc_excl (chips)
 0x03    SSC       RW   00000701 Bits 3:0 ssc_frames (1 to 8, 0 reads as 1, 9 to 15 as 8),
@@ -323,7 +323,7 @@ Word   Bits   VERIFY field
 ====== ====== ====================================================================
 1      31     Verified
 1      30     From a search round
-1      29:27  Hypothesis index in the round (0 for a VERIFY packet)
+1      29:27  Candidate index in STEP1 order (0 for a VERIFY packet)
 1      26:24  Code index i of the best code (primary code 8 g + i)
 1      23:20  Offset d of the best timing
 1      16:0   Refined timing T' + d
@@ -348,7 +348,7 @@ Word   Bits   PATH field
 ====== ====== ====================================================================
 1      31     From a search round
 1      30:27  Profile slot
-1      26:24  Hypothesis index in the round (0 for a PATH packet)
+1      26:24  Candidate index in STEP1 order (0 for a PATH packet)
 1      16:0   Window start W
 2      12:0   Scrambling code number
 2      23:16  Number of detected paths (0 to 128)

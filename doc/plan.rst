@@ -21,14 +21,15 @@ travel as packets on two 32-bit AXI4-Stream links, specified in the interface
 specification (doc/interface.rst).
 
 The block is one flat level, ``srch``, in sky130hd with nine
-sky130_sram_2kbyte_1rw1r_32x512_8 macros and about 36,000 standard cells. Two
+sky130_sram_2kbyte_1rw1r_32x512_8 macros and about 47,000 standard cells (the
+planned 36,000, corrected by the first synthesis in section 10). Two
 revisions are built from one repository in one outline with the same pins. The
 base revision is the first customer build. The final revision adds
 second-antenna pilot detection and is implemented in the base outline.
 
 The sizing parameter ``DESP_PER_GEN`` is the number of despreaders fed by each
-of the eight scrambling-code generators. Its planned value is 8. Section 10
-gives the rule by which it is set.
+of the eight scrambling-code generators. It was planned at 8 and is set to 4
+by the rule of section 10.
 
 2 Search function
 =================
@@ -214,8 +215,9 @@ Over the detected paths, with weights P(p):
 * spread = floor(sqrt(floor(256 x (S0 x S2 - S1^2) / S0^2))), in 1/16 half-chip
 * Esum = S0
 
-The strongest path is the lowest p with the largest P(p). With no detected
-path the spread is 0 and Ec/Io is 0x8000.
+The strongest path is the detected position with the largest P(p), the lowest
+on a tie. With no detected path the strongest position, its value and the
+spread are 0, and Ec/Io is 0x8000, as it is when P is 0.
 
 Ec/Io is 10 log10(4 E / (3 P)) for a verification, with E = E*, and
 10 log10(2^(2 + prf_shift) Esum / (3 P)) for a path search, because a pilot
@@ -228,7 +230,8 @@ the 8 bits below it (zero-filled),
 
 * LOG2Q(x) = 256 k + TA[f >> 3] + TB[f >> 5][f AND 7]
 
-which is 256 log2 x within one unit. The tables below hold TA and TB.
+which is 256 log2 x within about two units, one from the tables and one from
+the mantissa bits that are dropped. The tables below hold TA and TB.
 
 ===== ==========================================================================
 Table Values by index
@@ -386,24 +389,27 @@ unread and scan_out is tied low, so that both revisions have the same pins.
 
 The outline is set by the final revision at 47% utilization, where utilization
 is the standard-cell area (taps included, fill and decap excluded) over the
-core less the macros. The estimate below gives a core of about 2,460 x
-1,540 um, an aspect of 1.6:1. The outline is fixed again from measured areas
-at RTL freeze.
+core less the macros. The table below derives it from the first synthesis at
+DESP_PER_GEN 4 (section 10), with 12% for scan flops and 10% for taps, the
+clock tree and repair, the growth seen on this kit at a similar share of
+registers. The outline is fixed again from measured areas at RTL freeze.
 
 ====================================================== =============
 Item                                                   Area (um2)
 ====================================================== =============
 Nine SRAM macros, 683.1 x 416.54 um each               2,561,000
-Standard cells, base, after scan, tree and repair      535,000
-Standard cells, final revision (base plus 8%)          578,000
-Free area for 47% in the final revision                1,230,000
-Core                                                   3,791,000
+Standard cells at synthesis                            636,000
+Standard cells, base, after scan, tree and repair      783,000
+Standard cells, final revision (base plus 8%)          846,000
+Free area for 47% in the final revision                1,800,000
+Core                                                   4,361,000
 ====================================================== =============
 
-The core width is three macros, two 60 um column channels and a 280 um east
-logic column: 3 x 683.1 + 2 x 60 + 280 = 2,449 um, plus the 10 um west
-clearance. The height is three macros and the two channels: 3 x 416.54 + 110
-+ 160 = 1,520 um, plus 10 um clearance at the north and south edges.
+At an aspect of 1.6:1 the core is 2,640 x 1,650 um, and the base then sits at
+43.5%. The width is the 10 um west clearance, three macros, two 60 um column
+channels and a 461 um east logic column: 10 + 3 x 683.1 + 2 x 60 + 461 =
+2,640 um. The height is the 10 um north and south clearances, three macros and
+the two horizontal channels: 20 + 3 x 416.54 + 200 + 180 = 1,650 um.
 
 The macros stand in three rows of three columns against the west, north and
 south core edges. Each macro is turned so that its port-0 data edge faces the
@@ -419,23 +425,29 @@ Middle                   PSC2 (faces A)   PRF1 (faces B)   SSC1 (faces A)
 South (faces channel B)  BUF0             BUF1             PRF0
 ======================== ================ ================ ================
 
-The regions and their logic are listed below. The floorplan check reports each
-region's density at placement, at or below 65% in channel B and the lower east
-column, so that the final revision's added logic (about 43,000 um2, mostly in
-the energy unit) fits there.
+The regions and their logic are listed below with the expected density at
+placement, from the synthesized area of their units and the same growth. The
+metrics unit moves from the upper to the lower east column, which would
+otherwise reach 75%.
 
-================================== ================================================= ==================
-Region                             Logic                                             Memories beside it
-================================== ================================================= ==================
-Channel A (about 110 um)           Sample interface at the west end, matched filter, PSC0, PSC1, PSC2
-                                   slot accumulation
-Upper east column                  SSC correlator, decoder, scheduler, metrics,      SSC0, SSC1
+================================== ============================================ ========== =========
+Region                             Logic                                        Memories   Density
+================================== ============================================ ========== =========
+Channel A (200 um)                 Sample interface at the west end, matched    PSC0-2     59%
+                                   filter, slot accumulation
+Upper east column                  SSC correlator, decoder, scheduler,          SSC0, SSC1 62%
                                    configuration and report units, stream ports
-Channel B (about 160 um)           Buffer read and window, eight groups of a code    BUF0, BUF1
-                                   generator and its despreaders
-East end of channel B, lower east  Energy unit, profile access, the final revision's PRF1, PRF0
-column                             pilot-pattern logic
-================================== ================================================= ==================
+Channel B (180 um)                 Buffer read and window, eight groups of a    BUF0, BUF1 56%
+                                   code generator and its despreaders, energy
+                                   unit at the east end
+Lower east column                  Metrics, profile access, the final           PRF1, PRF0 25%
+                                   revision's pilot-pattern logic
+================================== ============================================ ========== =========
+
+The floorplan check reports each region's density at placement, at or below
+65% in channel B and the lower east column in the base, so that the final
+revision's added logic (about 43,000 um2, mostly in the energy unit) fits
+there under the same insertion cap.
 
 Clock, reset and scan pins sit on the south edge, with clk at the mouth of the
 channel between columns 1 and 2. The sample interface is on the west edge at
@@ -490,6 +502,43 @@ DESP_PER_GEN is therefore chosen from 4, 5, 6, 8 and 9, the values that meet
 the limit with at least 300 cycles to spare. If the count is still off
 36,000 with the parameter set, the planned size is corrected here, and no
 logic is added or cut to reach it.
+
+The first synthesis of the whole design counted the cells below at three
+values (runs/synthesis_sizing.rst). Every value gives more than 36,000 cells,
+so DESP_PER_GEN is set to 4, the nearest, and the planned size is corrected to
+about 47,000 cells. The matched filter's 512-sample window and adder trees,
+the SSC block-sum stores and the 20-bit energy chain hold most of the excess.
+
+============= ============= ============ ===================================
+DESP_PER_GEN  Cells         Registers    Run
+============= ============= ============ ===================================
+4             49,377        17,608       synthesis by flags, registers free
+6             53,783        19,064       synthesis by flags, registers free
+8             58,759        20,566       synthesis by flags, registers free
+4             46,888        18,006       flow synthesis, registers kept
+============= ============= ============ ===================================
+
+The cells of the flow synthesis at DESP_PER_GEN 4 are split by unit below.
+
+==================== ========= ======= ============
+Unit                 Instances Cells   Area (um2)
+==================== ========= ======= ============
+srch_psc_mf          1         10,186  169,073
+srch_despread        32        7,552   108,017
+srch_ssc_corr        1         6,546   91,637
+srch_metrics         1         4,155   41,152
+srch_sched           1         3,698   45,221
+srch_psc_acc         1         3,357   33,686
+srch_energy          1         2,759   38,130
+srch_rpt_tx          1         2,243   27,331
+srch_codegen         8         1,649   22,631
+srch_cfd             1         1,300   14,544
+srch_cfg_rx          1         910     13,079
+srch_buf             1         826     12,393
+srch_smp_if          1         443     6,837
+wrappers and top     10        1,255   11,860
+Total, macros aside            46,879  635,591
+==================== ========= ======= ============
 
 11 Verification
 ===============

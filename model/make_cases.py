@@ -871,7 +871,7 @@ follows.
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--desp-per-gen", type=int, default=8)
+    parser.add_argument("--desp-per-gen", type=int, default=4)
     parser.add_argument("--out", type=pathlib.Path, default=CASES)
     parser.add_argument("--trace", action="store_true", help="print the timeline of each case")
     parser.add_argument("names", nargs="*", default=list(BUILDERS))

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module srch #(
-  parameter int DESP_PER_GEN = 8
+  parameter int DESP_PER_GEN = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
