@@ -341,6 +341,8 @@ def frame_edge(dpg):
         dl.Cell(333, 76796, cpich=0.5, psc=0.3, ssc=0.3, data=0.3),       # timing just below the wrap
         dl.Cell(17, 2, cpich=0.5, psc=0.3, ssc=0.3),                      # T - DESP_PER_GEN / 2 wraps
         dl.Cell(480, 2 * SLOT_SAMPLES - 1, cpich=0.5, psc=0.3, ssc=0.3),  # one half-chip before a slot
+        dl.Cell(390, B + 1534, cpich=0.5, psc=0.3, ssc=0.3),              # first boundary 254 chips in
+        dl.Cell(420, B + 3195, cpich=0.5, psc=0.3, ssc=0.3),              # path at 125, boundary 255 chips in
     ]
     case.segment(cells, noise=1.2)
     case.samples(20)
@@ -354,18 +356,19 @@ def frame_edge(dpg):
         (cells[0], (cells[0].timing - 100) % FRAME_SAMPLES),
         (cells[2], FRAME_SAMPLES - 128),                                   # W + 127 at the wrap
         (cells[3], (cells[3].timing - 60) % FRAME_SAMPLES),                # window wraps through 0
+        (cells[6], (cells[6].timing - 125) % FRAME_SAMPLES),               # last symbol near the buffer end
     ]
     for slot, (cell, start) in enumerate(windows):
         case.path(cell.code, slot, start)
     done = B + search.CAPTURE_SIZE
-    case.samples_to(done + 5 * late_dwell_lines(dpg, "verify") + 4 * late_dwell_lines(dpg, "path") + 60)
+    case.samples_to(done + 7 * late_dwell_lines(dpg, "verify") + 5 * late_dwell_lines(dpg, "path") + 60)
     case.finish()
 
     verified = case.results(srch.RPT_VERIFY)
     case.require(all(r.job.result["verified"] and r.job.result["timing"] == c.timing
                      for r, c in zip(verified, cells)), "a cell failed verification")
     strongest = [r.job.result["strongest"] for r in case.results(srch.RPT_PATH)]
-    case.require(strongest == [32, 100, 124, 60], "path positions %s" % strongest)
+    case.require(strongest == [32, 100, 124, 60, 125], "path positions %s" % strongest)
     return case
 
 
