@@ -54,7 +54,8 @@ front end may stop smp_clk. srch takes a sample rate of at most 9 MHz.
 The samples cross into the core through an 8-entry asynchronous FIFO. The
 core takes one sample from the FIFO at most every four clk cycles and never
 falls behind, so the FIFO cannot fill in operation. A sample that meets a full
-FIFO is dropped and sets the sticky flag OVERFLOW in the STATUS register.
+FIFO is dropped and sets the sticky flag OVERFLOW in the STATUS register when
+the next sample reaches the core.
 
 1.2 Reset
 ---------
@@ -113,6 +114,10 @@ After smp_rst_n alone the core aborts the search round, drops any pending
 capture and every queued job, marks the buffer empty, sets RESTART in STATUS
 and sends a STATUS report. The dwell in progress, if any, still reads an intact
 buffer and sends its report.
+
+When both resets are asserted together and smp_rst_n stays low for more than
+three clk cycles after rst_n is released, the core sees a sample restart as
+well and sends a STATUS report.
 
 2 Time base and timing conventions
 ==================================
@@ -228,6 +233,29 @@ to 1. The SSC register resets to one frame and an ssc_shift of 7. The PATH
 register resets to prf_shift 4, path_thr 96, ps_pre 32 and auto_path on.
 Writing a 1 to a STATUS flag clears it.
 
+4.1 When register values take effect
+-------------------------------------
+
+The table below gives the point at which each field is latched. A write after
+that point takes effect at the next such point.
+
+========================== ====================================================
+Fields                     Latched at
+========================== ====================================================
+psc_slots, psc_shift,      The first sample of step 1
+psc_excl
+ssc_frames, ssc_shift      The first sample of step 2
+ver_thr, prf_shift,        The dispatch of each dwell
+path_thr
+ps_pre, auto_path, SLOT    The verification result that queues a path search
+========================== ====================================================
+
+A host write to SLOT in the cycle of an automatic increment wins. A STATUS
+flag that is set in the cycle of its clear stays set. REG_DATA holds the
+registers as they were when the READ executed, and TIME gives the time base
+that the next sample will get. A WRITE takes effect in the cycle after its
+last word.
+
 5 Automatic search round
 ========================
 
@@ -250,6 +278,17 @@ SEARCH packet's tag.
    then queued for a path search, with window start T - ps_pre and the profile
    slot from SLOT, which then increments, if auto_path is set.
 5. A DONE report follows the last report of the round.
+
+A round that is aborted, or that a sample restart stops, sends no DONE, and
+ABORT sends no report of its own. Reports already owed are still sent. A
+SEARCH that arrives during a sample restart waits for it to end. If the peak
+picker ends with fewer than eight entries, the missing candidates are reported
+last with position 0 and energy 0, and step 2 processes them at position 0.
+
+A capture is pending from the acceptance of its CAPTURE packet until its first
+sample. A second CAPTURE is held while one is pending or running. A capture
+starts with jobs queued only when no valid capture exists, so that a job sent
+before the first CAPTURE cannot block it.
 
 Jobs from the search round and from VERIFY and PATH packets share one job
 queue of eight entries, which dispatches in order. The order in which the round
