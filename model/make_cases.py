@@ -624,7 +624,7 @@ def config(dpg):
     # Search round with writes and a second SEARCH during step 1
     round_tag = case.search_round()
     case.samples(1500)
-    case.write(srch.REG_PSC, [0x00080301], "WRITE of PSC during step 1")
+    case.write(srch.REG_PSC, [0x00100F01], "WRITE of PSC during step 1, for the next round")
     case.write(srch.REG_SSC, [0x00000301], "WRITE of SSC during step 1")
     case.write(srch.REG_VER, [0x20])
     case.send([header(srch.OP_SEARCH, 0, case.next_tag())], "code 6, SEARCH during the round")
@@ -634,12 +634,23 @@ def config(dpg):
     case.samples(40)
     case.read(srch.REG_STATUS, 1, "READ after ABORT")
     case.samples(20)
+
+    # Second round, with psc_shift 15 from the write during step 1. Its step 1
+    # energies are zero away from the two cells, so that the first peak
+    # replaces the weakest of eight zero entries.
+    quiet_tag = case.search_round("SEARCH with a quiet step 1")
+    quiet_start = 2 * SLOT_SAMPLES + 510
+    case.samples_to(quiet_start + SLOT_SAMPLES + lines(5200) + 60)
+    case.abort("ABORT after the second STEP1")
+    case.samples(40)
     case.finish()
 
     errors = [r.payload[0] & 0xFF for r, _ in case.merged if r.kind == srch.RPT_ERROR]
     case.require(sorted(set(errors)) == [1, 2, 3, 4, 5, 6], "error codes %s" % errors)
     step1 = [r for r, _ in case.merged if r.kind == srch.RPT_STEP1]
-    case.require(len(step1) == 1 and step1[0].tag == round_tag, "no STEP1")
+    case.require([r.tag for r in step1] == [round_tag, quiet_tag], "STEP1 tags %s" % [r.tag for r in step1])
+    peaks = [word for word in step1[1].payload if word & 0xFFFF]
+    case.require(len(peaks) == 2, "quiet STEP1 with %d energies above zero" % len(peaks))
     case.require(not any(r.kind in (srch.RPT_STEP2, srch.RPT_DONE) for r, _ in case.merged), "round not aborted")
     return case
 
@@ -765,7 +776,9 @@ The cases cover the following.
 * backpressure: m_axis_tready low for 50,000 cycles while ten dwells, a
   PROFILE and two READ packets wait. Every report must arrive after it.
 * config: every error code, packets that are too long, register writes and
-  read back, a SEARCH, writes and a second SEARCH during step 1, and ABORT.
+  read back, a SEARCH, writes and a second SEARCH during step 1, and ABORT,
+  then a round with the PSC register written during step 1 (psc_shift 15),
+  whose step 1 is zero away from the two cells' peaks.
 * gaps: runs of smp_valid low and smp_clk stops during a step 1 of two slots
   whose peaks saturate, and during a capture that overlaps it.
 
