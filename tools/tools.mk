@@ -1,0 +1,53 @@
+# ============================================================================
+# tools.mk : the tool of each step and its options
+# ============================================================================
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+
+SYNTH_TOOL  = gatesyn
+LAYOUT_TOOL = /usr/local/bin/laypnr
+SIM_TOOL    = poppy
+EQUIV_TOOL  = eqcheck
+
+TOOL_THREADS ?= 8
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# tools/synth.tcl reads its inputs from SYNTH_* variables of the environment
+SYNTH_RUN = $(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl
+
+# reference of the RTL for the equivalence check: word-level and unoptimised
+# $(1) output, $(2) ports left out
+REFERENCE_RUN = $(SYNTH_TOOL) ref --top $(SYNTH_TOP) $(foreach setting,$(SYNTH_PARAMETERS),-G $(setting)) \
+  $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) $(foreach port,$(2),--remove-port $(port)) \
+  --threads $(TOOL_THREADS) -o $(1) $(SYNTH_RTL)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The flow runs the layout tool in the place of OpenROAD.
+FLOW_TOOL_SETTINGS = OPENROAD_EXE=$(LAYOUT_TOOL)
+
+# own scripts of OpenROAD commands, in batch
+LAYOUT_RUN = $(LAYOUT_TOOL) -exit -no_init -threads $(TOOL_THREADS)
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+SIM_RUN = $(SIM_TOOL) sim
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# $(1) work folder, $(2) golden, $(3) netlist, $(4) stages folder or empty,
+# $(5) rtl or netlist: what the golden is, $(6) ports of the macros
+EQUIV_RUN = $(TOOLS_DIR)/equivalence.sh $(1) $(2) $(3) '$(4)' '$(SYNTH_LIBS)' $(SYNTH_TOP) $(TOOL_THREADS) $(5) $(6)
