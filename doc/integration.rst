@@ -10,7 +10,7 @@ Bussum-SRCH integration notes
 1 Block summary
 ===============
 
-srch is a hard block of about 2,640 x 1,650 um core with nine SRAM macros. It
+srch is a hard block of about 2,675 x 1,673 um core with nine SRAM macros. It
 runs on the core clock clk (75 MHz) and the front end's sample clock smp_clk
 (7.68 MHz), which are asynchronous. Both revisions share the outline and every
 pin, so the chip floorplan does not change between them.

@@ -389,27 +389,27 @@ unread and scan_out is tied low, so that both revisions have the same pins.
 
 The outline is set by the final revision at 47% utilization, where utilization
 is the standard-cell area (taps included, fill and decap excluded) over the
-core less the macros. The table below derives it from the first synthesis at
-DESP_PER_GEN 4 (section 10), with 12% for scan flops and 10% for taps, the
-clock tree and repair, the growth seen on this kit at a similar share of
-registers. The outline is fixed again from measured areas at RTL freeze.
+core less the macros. The table below derives it from the first placement at
+DESP_PER_GEN 4 (run record r02), which includes scan flops, taps and repair.
+The clock tree will add to it, and the outline is fixed again from measured
+areas at RTL freeze.
 
 ====================================================== =============
 Item                                                   Area (um2)
 ====================================================== =============
 Nine SRAM macros, 683.1 x 416.54 um each               2,561,000
 Standard cells at synthesis                            636,000
-Standard cells, base, after scan, tree and repair      783,000
-Standard cells, final revision (base plus 8%)          846,000
-Free area for 47% in the final revision                1,800,000
-Core                                                   4,361,000
+Standard cells, base, placed with scan and taps        822,500
+Standard cells, final revision (base plus 8%)          888,300
+Core less macros, base at 43%                          1,913,000
+Core                                                   4,474,600
 ====================================================== =============
 
-At an aspect of 1.6:1 the core is 2,640 x 1,650 um, and the base then sits at
-43.5%. The width is the 10 um west clearance, three macros, two 60 um column
-channels and a 461 um east logic column: 10 + 3 x 683.1 + 2 x 60 + 461 =
-2,640 um. The height is the 10 um north and south clearances, three macros and
-the two horizontal channels: 20 + 3 x 416.54 + 200 + 180 = 1,650 um.
+At an aspect of 1.6:1 the core is 2,674.9 x 1,672.8 um. The final revision
+then sits at 46.4%, under its 47%. The width is the west clearance, three
+macros, two 60 um column channels and a 491.3 um east logic column. The height
+is the north and south clearances, three macros and the two horizontal
+channels of 204.5 um (A) and 197.6 um (B).
 
 The macros stand in three rows of three columns against the west, north and
 south core edges. Each macro is turned so that its port-0 data edge faces the
@@ -425,22 +425,20 @@ Middle                   PSC2 (faces A)   PRF1 (faces B)   SSC1 (faces A)
 South (faces channel B)  BUF0             BUF1             PRF0
 ======================== ================ ================ ================
 
-The regions and their logic are listed below with the expected density at
-placement, from the synthesized area of their units and the same growth. The
-metrics unit moves from the upper to the lower east column, which would
-otherwise reach 75%.
+The regions and their logic are listed below with their density at the first
+placement (run record r03).
 
 ================================== ============================================ ========== =========
 Region                             Logic                                        Memories   Density
 ================================== ============================================ ========== =========
-Channel A (200 um)                 Sample interface at the west end, matched    PSC0-2     59%
+Channel A (204.5 um)               Sample interface at the west end, matched    PSC0-2     46%
                                    filter, slot accumulation
-Upper east column                  SSC correlator, decoder, scheduler,          SSC0, SSC1 62%
+Upper east column                  SSC correlator, decoder, scheduler,          SSC0, SSC1 51%
                                    configuration and report units, stream ports
-Channel B (180 um)                 Buffer read and window, eight groups of a    BUF0, BUF1 56%
+Channel B (197.6 um)               Buffer read and window, eight groups of a    BUF0, BUF1 54%
                                    code generator and its despreaders, energy
                                    unit at the east end
-Lower east column                  Metrics, profile access, the final           PRF1, PRF0 25%
+Lower east column                  Metrics, profile access, the final           PRF1, PRF0 47%
                                    revision's pilot-pattern logic
 ================================== ============================================ ========== =========
 
@@ -503,22 +501,24 @@ the limit with at least 300 cycles to spare. If the count is still off
 36,000 with the parameter set, the planned size is corrected here, and no
 logic is added or cut to reach it.
 
-The first synthesis of the whole design counted the cells below at three
-values (runs/synthesis_sizing.rst). Every value gives more than 36,000 cells,
-so DESP_PER_GEN is set to 4, the nearest, and the planned size is corrected to
-about 47,000 cells. The matched filter's 512-sample window and adder trees,
-the SSC block-sum stores and the 20-bit energy chain hold most of the excess.
+The first synthesis of the whole design, with registers kept and before scan,
+counted the cells below at each accepted value (run record r01). Every value
+gives more than 36,000 cells, so DESP_PER_GEN is set to 4, the nearest, and
+the planned size is corrected to about 47,000 cells. The matched filter's
+512-sample window and adder trees, the SSC block-sum stores and the 20-bit
+energy chain hold most of the excess.
 
-============= ============= ============ ===================================
-DESP_PER_GEN  Cells         Registers    Run
-============= ============= ============ ===================================
-4             49,377        17,608       synthesis by flags, registers free
-6             53,783        19,064       synthesis by flags, registers free
-8             58,759        20,566       synthesis by flags, registers free
-4             46,888        18,006       flow synthesis, registers kept
-============= ============= ============ ===================================
+============= ======== =========== ===========
+DESP_PER_GEN  Cells    Registers   Area (um2)
+============= ======== =========== ===========
+4             46,879   18,006      635,591
+5             48,240   18,790      664,758
+6             51,088   19,574      702,236
+8             55,272   21,142      764,377
+9             56,699   21,926      792,060
+============= ======== =========== ===========
 
-The cells of the flow synthesis at DESP_PER_GEN 4 are split by unit below.
+The cells at DESP_PER_GEN 4 are split by unit below.
 
 ==================== ========= ======= ============
 Unit                 Instances Cells   Area (um2)

@@ -1,0 +1,34 @@
+# ============================================================================
+# Makefile : simulation, implementation and sign-off of srch
+# ============================================================================
+
+BUILD   ?= build
+CONFIG  := signoff/srch.toml
+SIGNOFF ?= signoff
+PYTHON  ?= python3
+JOBS    ?= 8
+
+-include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: all model-test cases function early-check ci signoff clean-signoff
+
+all: function
+
+# Reference model
+model-test:
+	$(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+# Function on the RTL (testbench, and mutants once the bench passes)
+function:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+# Continuous integration: function, placement flow, equivalence and early checks
+ci: model-test function ci-flow equivalence early check-floorplan check-floorplan-fails
+
+# Whole sign-off on the routed design
+signoff:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/full

@@ -1,0 +1,85 @@
+# ============================================================================
+# config.mk : flow settings for srch on sky130hd
+# ============================================================================
+
+export PLATFORM        = sky130hd
+export DESIGN_NAME     = srch
+export DESIGN_NICKNAME = srch
+
+SRCH_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+SRCH_BUILD ?= $(SRCH_ROOT)/build/flow
+FLOW_DIR    = $(SRCH_ROOT)/flow
+
+export NUM_CORES = 8
+
+# ----------------------------------------------------------------------------
+# Libraries and views
+# ----------------------------------------------------------------------------
+
+KIT_LIB   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_NAME = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR  = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+# Run-time copies made by the flow: the Liberty without the 0.04 ns pin limit
+# that stops repair at the slow corner, and the LEF with antenna gate areas.
+SRAM_LIB = $(SRCH_BUILD)/views/$(SRAM_NAME).lib
+SRAM_LEF = $(SRCH_BUILD)/views/$(SRAM_NAME).lef
+
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
+export FAST_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES = $(SRCH_BUILD)/results/synth/srch.v
+export SDC_FILE            = $(SRCH_ROOT)/constraints/srch_func.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# 5,815 sites by 615 rows, a core of 2,674.9 x 1,672.8 um: the measured cell
+# area at 43% over the core less the macros. Across: the west clearance, three
+# macro columns, two column channels and the east column; up: the south
+# clearance, three macro rows, channels B and A and the north clearance.
+export DIE_AREA  = 0 0 2682.26 1678.24
+export CORE_AREA = 3.68 2.72 2678.58 1675.52
+
+export FP_MACRO_CLEARANCE_UM  = 10
+export FP_COLUMN_CHANNEL_UM   = 60
+export FP_CHANNEL_A_UM        = 204
+export FP_CHANNEL_B_UM        = 198
+export FP_CHANNEL_MOUTH_UM    = 20
+export FP_MACRO_HALO_UM       = 5
+export FP_GCELL_UM            = 6.9
+export FP_GCELL_TOP_OFFSET_UM = 0.8
+
+export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL    = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL   = $(FLOW_DIR)/pins.tcl
+export TAPCELL_TCL            = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
+export MACRO_PLACE_HALO       = $(FP_MACRO_HALO_UM) $(FP_MACRO_HALO_UM)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/cell_padding.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Signals stay on met1 to met4, since met5 carries the chip grid alone.
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3

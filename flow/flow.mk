@@ -1,0 +1,251 @@
+# ============================================================================
+# flow.mk : synthesis, floorplan, placement and their checks
+# ============================================================================
+
+FLOW_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SRCH_ROOT := $(abspath $(FLOW_DIR)/..)
+
+ifndef TOOLS_DIR
+include $(SRCH_ROOT)/tools/tools.mk
+endif
+
+# The build folder is named by its real path, since the equivalence checker
+# refuses paths through links.
+FLOW_BUILD := $(realpath $(SRCH_ROOT)/build)/flow
+HASHES      = $(FLOW_BUILD)/hash
+
+PYTHON ?= python3
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+# The RTL's default stands unless DESP_PER_GEN is given.
+DESP_PER_GEN ?=
+
+SYNTH_TOP        = srch
+SYNTH_PARAMETERS = $(if $(DESP_PER_GEN),DESP_PER_GEN=$(DESP_PER_GEN))
+SYNTH_RTL       ?= $(sort $(wildcard $(SRCH_ROOT)/rtl/*.sv))
+SYNTH_SDC        = $(SRCH_ROOT)/constraints/srch_func.sdc
+FLOW_SDC         = $(SRCH_ROOT)/constraints/srch_func.sdc $(SRCH_ROOT)/constraints/srch_shift.sdc
+
+KIT_LIB   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+KIT_LEF   = $(FLOW_HOME)/platforms/sky130hd/lef
+SRAM_NAME = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR  = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_LIB  = $(FLOW_BUILD)/views/$(SRAM_NAME).lib
+SRAM_LEF  = $(FLOW_BUILD)/views/$(SRAM_NAME).lef
+
+SYNTH_LIBS     = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
+SYNTH_LEFS     = $(KIT_LEF)/sky130_fd_sc_hd.tlef $(KIT_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
+SYNTH_DONT_USE = sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*
+
+# ----------------------------------------------------------------------------
+# Content hashes
+# ----------------------------------------------------------------------------
+
+# A stage runs again when the content of its inputs or settings changes, not
+# their dates: each hash file is rewritten only when its sum moves.
+# $(1) name, $(2) files, $(3) settings, $(4) what must exist first
+define content_hash
+$(HASHES)/$(1).sha: FORCE | $(4)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) | cut -c1-64; echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# SRAM views
+# ----------------------------------------------------------------------------
+
+$(SRAM_LIB): $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# The macro LEF has no antenna values, so each input pin gets a gate area
+# that the router's antenna repair can see.
+$(SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+	@mkdir -p $(@D)
+	awk '/DIRECTION INPUT/ { print; print "      ANTENNAGATEAREA 0.06 ;"; next } { print }' $< > $@
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_DIR = $(FLOW_BUILD)/results/synth
+SYNTH_NET = $(SYNTH_DIR)/srch.v
+
+SYNTH_INPUTS = $(SYNTH_RTL) $(SYNTH_SDC) $(TOOLS_DIR)/synth.tcl $(SRAM_LIB) $(SRAM_LEF)
+$(eval $(call content_hash,synth,$(SYNTH_INPUTS),$(SYNTH_PARAMETERS) $(SYNTH_DONT_USE),$(SRAM_LIB) $(SRAM_LEF)))
+
+$(SYNTH_NET): $(HASHES)/synth.sha
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(SYNTH_TOP) SYNTH_PARAMETERS='$(SYNTH_PARAMETERS)' \
+	SYNTH_RTL='$(SYNTH_RTL)' SYNTH_SDC=$(SYNTH_SDC) SYNTH_LIBS='$(SYNTH_LIBS)' \
+	SYNTH_LEFS='$(SYNTH_LEFS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS=$(TOOL_THREADS) \
+	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/units.txt
+
+.PHONY: synth
+synth: $(SYNTH_NET)
+
+# ----------------------------------------------------------------------------
+# Layout flow
+# ----------------------------------------------------------------------------
+
+FLOW_WORK    = $(FLOW_BUILD)/orfs
+FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/srch/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/sky130hd/srch/base
+FLOW_LOGS    = $(FLOW_WORK)/logs/sky130hd/srch/base
+
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
+  SRCH_ROOT=$(SRCH_ROOT) SRCH_BUILD=$(FLOW_BUILD) $(FLOW_TOOL_SETTINGS)
+
+FLOOR_DB  = $(FLOW_RESULTS)/2_floorplan.odb
+GLOBAL_DB = $(FLOW_RESULTS)/3_3_place_gp.odb
+PLACE_DB  = $(FLOW_RESULTS)/3_place.odb
+
+FLOOR_SCRIPTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/macros.tcl \
+  $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/tapcell.tcl $(FLOW_DIR)/pdn.tcl
+PLACE_SCRIPTS = $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/cell_padding.tcl
+
+FLOOR_INPUTS = $(SYNTH_NET) $(SYNTH_SDC) $(FLOOR_SCRIPTS) $(SRAM_LIB) $(SRAM_LEF)
+$(eval $(call content_hash,floorplan,$(FLOOR_INPUTS),$(LAYOUT_TOOL),$(SYNTH_NET)))
+$(eval $(call content_hash,place,$(HASHES)/floorplan.sha $(PLACE_SCRIPTS),,$(FLOOR_DB)))
+
+$(FLOOR_DB): $(HASHES)/floorplan.sha
+	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_NET) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(SYNTH_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) do-1_synth do-floorplan
+
+$(GLOBAL_DB): $(HASHES)/place.sha $(FLOOR_DB)
+	$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(PLACE_DB): $(GLOBAL_DB)
+	$(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+.PHONY: floorplan place
+floorplan: $(FLOOR_DB)
+place: $(FLOW_BUILD)/place/srch.def
+
+# ----------------------------------------------------------------------------
+# Exports of the placed design
+# ----------------------------------------------------------------------------
+
+PLACE_DIR  = $(FLOW_BUILD)/place
+GLOBAL_DIR = $(FLOW_BUILD)/global
+
+# DEF and netlist of a database; $(1) database, $(2) folder
+define export_layout
+	mkdir -p $(2)
+	LAYOUT_IN=$(1) LAYOUT_OUT=$(2)/srch $(LAYOUT_RUN) $(FLOW_DIR)/export.tcl > $(2)/export.log 2>&1 \
+	  || { tail -20 $(2)/export.log; exit 1; }
+endef
+
+$(PLACE_DIR)/srch.def: $(PLACE_DB)
+	$(call export_layout,$(PLACE_DB),$(PLACE_DIR))
+
+$(GLOBAL_DIR)/srch.def: $(GLOBAL_DB)
+	$(call export_layout,$(GLOBAL_DB),$(GLOBAL_DIR))
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# The layout that the checks, early sign-off and equivalence judge: the
+# detailed placement by default, or LAYOUT_STAGE=global for the last of ci-flow.
+LAYOUT_STAGE ?= place
+LAYOUT_DIR    = $(if $(filter place,$(LAYOUT_STAGE)),$(PLACE_DIR),$(GLOBAL_DIR))
+LAYOUT_DB     = $(if $(filter place,$(LAYOUT_STAGE)),$(PLACE_DB),$(GLOBAL_DB))
+LAYOUT_CHECK  = $(if $(filter place,$(LAYOUT_STAGE)),placed,global)
+
+FLOOR_CHECK = $(PYTHON) $(SRCH_ROOT)/scripts/check_floorplan.py --config $(FLOW_DIR)/config.mk \
+  --lef $(KIT_LEF)/sky130_fd_sc_hd.tlef --lef $(KIT_LEF)/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF)
+
+.PHONY: check-floorplan check-floorplan-fails
+check-floorplan: $(LAYOUT_DIR)/srch.def
+	$(FLOOR_CHECK) --def $< --stage $(LAYOUT_CHECK) --report $(LAYOUT_DIR)/floorplan_check.txt
+
+# The check must fail on a layout that breaks its rules: a copy of the DEF
+# with one macro turned and clk moved to the west edge.
+check-floorplan-fails: $(LAYOUT_DIR)/srch.def
+	$(PYTHON) $(SRCH_ROOT)/scripts/check_floorplan.py --spoil $< $(LAYOUT_DIR)/spoiled.def
+	! $(FLOOR_CHECK) --def $(LAYOUT_DIR)/spoiled.def --stage $(LAYOUT_CHECK) --report $(LAYOUT_DIR)/spoiled_check.txt
+	@echo "the floorplan check failed on the spoiled layout, as it must"
+
+# Each mode's constraints, the macros and the supplies of a database.
+# $(1) database, $(2) folder, $(3) 1 once the cells are legal
+define check_design
+	@status=0; for sdc in $(FLOW_SDC); do \
+	  LAYOUT_IN=$(1) LAYOUT_SDC=$$sdc LAYOUT_LIBS='$(SYNTH_LIBS)' LAYOUT_LEGAL=$(3) \
+	    $(LAYOUT_RUN) $(SRCH_ROOT)/scripts/check_design.tcl > $(2)/check_$$(basename $$sdc .sdc).log 2>&1 || status=1; \
+	  grep -E "^(CHECK|FAIL|PASS|      )" $(2)/check_$$(basename $$sdc .sdc).log; \
+	done; exit $$status
+endef
+
+# ci-flow: the flow through global placement, failing on an unconstrained
+# endpoint, a query that matches nothing, an illegal macro or a loose supply
+.PHONY: ci-flow check-design
+ci-flow: $(GLOBAL_DIR)/srch.def
+	$(call check_design,$(GLOBAL_DB),$(GLOBAL_DIR),0)
+
+check-design: $(PLACE_DIR)/srch.def
+	$(call check_design,$(PLACE_DB),$(PLACE_DIR),1)
+
+# slack at the slow corner with placement wires and ideal clocks
+.PHONY: timing
+timing: $(LAYOUT_DIR)/srch.def
+	LAYOUT_IN=$(LAYOUT_DB) LAYOUT_SDC=$(SYNTH_SDC) LAYOUT_LIBS='$(SYNTH_LIBS)' \
+	LAYOUT_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl LAYOUT_REPORT=$(LAYOUT_DIR)/timing_func.txt \
+	  $(LAYOUT_RUN) $(SRCH_ROOT)/scripts/report_timing.tcl > $(LAYOUT_DIR)/timing.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/timing.log; exit 1; }
+	@head -8 $(LAYOUT_DIR)/timing_func.txt
+
+# early sign-off of constraints and taps on the placed DEF
+.PHONY: early
+early: $(LAYOUT_DIR)/srch.def
+	cd $(SRCH_ROOT) && signoff run signoff/srch.toml --early $< --out $(FLOW_BUILD)/early
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIV_DIR = $(FLOW_BUILD)/equivalence
+
+$(EQUIV_DIR)/reference.v: $(HASHES)/synth.sha
+	mkdir -p $(@D)
+	$(call REFERENCE_RUN,$@,scan_out) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+
+$(EQUIV_DIR)/synth_netlist.v: $(SYNTH_NET)
+	mkdir -p $(@D)
+	$(PYTHON) $(SRCH_ROOT)/scripts/drop_ports.py scan_out $< $@
+
+$(EQUIV_DIR)/$(LAYOUT_STAGE)_netlist.v: $(LAYOUT_DIR)/srch.def
+	$(PYTHON) $(SRCH_ROOT)/scripts/drop_ports.py scan_out $(LAYOUT_DIR)/srch.v $@
+
+# The layout's netlist is proved in two steps: the synthesized netlist against
+# the RTL, guided by the synthesis stages, then the layout against that
+# netlist, whose registers it keeps by name.
+.PHONY: equivalence equivalence-synth
+equivalence: equivalence-synth $(EQUIV_DIR)/$(LAYOUT_STAGE)_netlist.v
+	$(call EQUIV_RUN,$(EQUIV_DIR)/$(LAYOUT_STAGE),$(EQUIV_DIR)/synth_netlist.v,$(EQUIV_DIR)/$(LAYOUT_STAGE)_netlist.v,,netlist,$(EQUIV_DIR)/reference.v.boxes)
+
+equivalence-synth: $(EQUIV_DIR)/reference.v $(EQUIV_DIR)/synth_netlist.v
+	$(call EQUIV_RUN,$(EQUIV_DIR)/synth,$(EQUIV_DIR)/reference.v,$(EQUIV_DIR)/synth_netlist.v,$(SYNTH_DIR)/stages,rtl,$(EQUIV_DIR)/reference.v.boxes)
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+.PHONY: picture
+picture: $(PLACE_DIR)/srch.def
+	DEF_IN=$< IMAGE_OUT=$(SRCH_ROOT)/doc/srch_placed.png \
+	LEFS='$(KIT_LEF)/sky130_fd_sc_hd.tlef $(KIT_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)' \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(SRCH_ROOT)/scripts/layout_picture.tcl
