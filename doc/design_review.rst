@@ -63,3 +63,14 @@ No.  Failing case                                     Severity Fix or reason    
 Findings 15 to 19 came from the second review. Each covering run is listed in
 the testbench and in the run records, and a row stays open until its run
 passes.
+
+2 Status
+========
+
+The testbench runs that cover findings 1 to 4, 10, 12, 15 and 17 to 19 pass on
+the RTL at four despreaders per generator, and the load-rule assertion in the
+scheduler held in every run. Findings 5 and 6, 7 and 13 are closed by the
+first placement and synthesis (run records r01 to r03). Finding 8 holds at
+placement, but the tie routes are judged only at the first global route, and
+findings 9 and 14 wait for the clock tree and the first whole sign-off run.
+Findings 11 and 16 belong to the final revision, which is not built yet.

@@ -249,3 +249,6 @@ picture: $(PLACE_DIR)/srch.def
 	DEF_IN=$< IMAGE_OUT=$(SRCH_ROOT)/doc/srch_placed.png \
 	LEFS='$(KIT_LEF)/sky130_fd_sc_hd.tlef $(KIT_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)' \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(SRCH_ROOT)/scripts/layout_picture.tcl
+	DEF_IN=$< IMAGE_OUT=$(SRCH_ROOT)/doc/srch_placed_small.png IMAGE_RESOLUTION=4 \
+	LEFS='$(KIT_LEF)/sky130_fd_sc_hd.tlef $(KIT_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)' \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(SRCH_ROOT)/scripts/layout_picture.tcl

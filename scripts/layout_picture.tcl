@@ -22,5 +22,9 @@ foreach {control value} {
   lappend shown -display_option [list $control $value]
 }
 
-# 1.25 um a pixel
-save_image -resolution 1.25 {*}$shown $env(IMAGE_OUT)
+# um a pixel: 1.25 for the run records, coarser for the README
+set resolution 1.25
+if {[info exists env(IMAGE_RESOLUTION)]} {
+  set resolution $env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$shown $env(IMAGE_OUT)
