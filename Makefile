@@ -29,6 +29,9 @@ function:
 # Continuous integration: function, placement flow, equivalence and early checks
 ci: model-test function ci-flow equivalence early check-floorplan check-floorplan-fails
 
-# Whole sign-off on the routed design
+# Whole sign-off on the routed design. The command's clock latency counts
+# registers only, so the insertion cap is checked first on every flop and
+# SRAM clock pin of the routed layout.
 signoff:
+	$(MAKE) --no-print-directory check-insertion INSERTION_STAGE=route
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/full

@@ -71,7 +71,7 @@ writes A(j) = e(j), and each later slot A(j) = min(65,535, A(j) + e(j)).
 
 The peak picker then scans j = 0 to 2,559 once, in order, with a list L of at
 most eight entries (position, value) and the exclusion distance Z = psc_excl.
-The distance of two positions is the circular one, min(|p - q|, 2,560 - |p - q|).
+The distance of two positions is the circular one, min(abs(p - q), 2,560 - abs(p - q)).
 For each j with value v = A(j):
 
 1. C is the set of entries of L within distance Z of j.
@@ -457,9 +457,29 @@ channel A, and both stream links are on the east edge.
 The clock insertion delay must be at most 3.5 ns to every flop and SRAM clk0
 pin at the slow corner, in both revisions. The base targets 3.0 ns, which
 leaves 0.5 ns for the final revision's added correlator flops under the same
-cap. A trunk from the south clk pin runs up the channel between macro columns 1
-and 2 and branches along both horizontal channels and the east column, with
-the clock gates near the trunk taps.
+cap.
+
+The tree is built from the south clk pin by the tree builder, whose first
+branch point lies in channel B at the mouth of the channel between macro
+columns 1 and 2, with branches along both horizontal channels and into the
+east column. The matched filter's window gate sits on the trunk line in
+channel A, and the other clock gates stay beside their registers. A hand-built
+trunk with the gates at its taps was tried first and spread the arrivals over
+3.06 ns, because the builder balances no tap net against another and took each
+gate as a leaf of its tap (run record r04). The table below gives the
+insertion delay of the first tree, with placement wires.
+
+============= ================= ========= =================
+Corner        clk, every sink   Spread    SRAM clk0 pins
+============= ================= ========= =================
+ss_100C_1v60  2.703 to 2.854 ns 0.151 ns  2.703 to 2.829 ns
+tt_025C_1v80  1.557 to 1.638 ns 0.082 ns  1.557 to 1.634 ns
+ff_n40C_1v95  1.080 to 1.143 ns 0.062 ns  1.080 to 1.133 ns
+============= ================= ========= =================
+
+After detailed routing the base sits at 44.5%, so the final revision's 8% more
+logic would reach about 48%, over its 47%. The outline is derived again from
+the routed area at RTL freeze.
 
 9 Power grid
 ============

@@ -74,6 +74,23 @@ export MACRO_PLACE_HALO       = $(FP_MACRO_HALO_UM) $(FP_MACRO_HALO_UM)
 export PLACE_DENSITY          = 0.60
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/cell_padding.tcl
+export CELL_PADDING_TCL       = $(FLOW_DIR)/cell_padding.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree is built from the clk pin at the mouth of the channel between
+# macro columns 1 and 2. Timing repair waits until the constraints are read
+# again with propagated clocks.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cell_padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/clock_repair.tcl
+export FUNC_SDC_FILE          = $(SRCH_ROOT)/constraints/srch_func.sdc
+
+# Hold is repaired at the fast corner with this margin, and setup at the
+# slow one without.
+export HOLD_SLACK_MARGIN      = 0.15
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -83,3 +100,10 @@ export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/cell_padding.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
+
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna_repair.tcl
+
+# Antennas are repaired in the hook after global routing, with a ratio
+# margin, in place of the flow's own repair.
+export SKIP_ANTENNA_REPAIR = 1

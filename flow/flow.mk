@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : synthesis, floorplan, placement and their checks
+# flow.mk : synthesis, layout stages and their checks
 # ============================================================================
 
 FLOW_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -27,7 +27,9 @@ SYNTH_TOP        = srch
 SYNTH_PARAMETERS = $(if $(DESP_PER_GEN),DESP_PER_GEN=$(DESP_PER_GEN))
 SYNTH_RTL       ?= $(sort $(wildcard $(SRCH_ROOT)/rtl/*.sv))
 SYNTH_SDC        = $(SRCH_ROOT)/constraints/srch_func.sdc
-FLOW_SDC         = $(SRCH_ROOT)/constraints/srch_func.sdc $(SRCH_ROOT)/constraints/srch_shift.sdc
+FUNC_SDC         = $(SRCH_ROOT)/constraints/srch_func.sdc
+SHIFT_SDC        = $(SRCH_ROOT)/constraints/srch_shift.sdc
+FLOW_SDC         = $(FUNC_SDC) $(SHIFT_SDC)
 
 KIT_LIB   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 KIT_LEF   = $(FLOW_HOME)/platforms/sky130hd/lef
@@ -109,14 +111,21 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOOR_DB  = $(FLOW_RESULTS)/2_floorplan.odb
 GLOBAL_DB = $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACE_DB  = $(FLOW_RESULTS)/3_place.odb
+CTS_DB    = $(FLOW_RESULTS)/4_cts.odb
+GRT_DB    = $(FLOW_RESULTS)/5_1_grt.odb
+ROUTE_DB  = $(FLOW_RESULTS)/5_2_route.odb
 
 FLOOR_SCRIPTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/macros.tcl \
   $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/tapcell.tcl $(FLOW_DIR)/pdn.tcl
 PLACE_SCRIPTS = $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/cell_padding.tcl
+CTS_SCRIPTS   = $(FLOW_DIR)/clock_repair.tcl $(FUNC_SDC)
+GRT_SCRIPTS   = $(FLOW_DIR)/route_layers.tcl $(FLOW_DIR)/antenna_repair.tcl
 
 FLOOR_INPUTS = $(SYNTH_NET) $(SYNTH_SDC) $(FLOOR_SCRIPTS) $(SRAM_LIB) $(SRAM_LEF)
 $(eval $(call content_hash,floorplan,$(FLOOR_INPUTS),$(LAYOUT_TOOL),$(SYNTH_NET)))
 $(eval $(call content_hash,place,$(HASHES)/floorplan.sha $(PLACE_SCRIPTS),,$(FLOOR_DB)))
+$(eval $(call content_hash,cts,$(HASHES)/place.sha $(CTS_SCRIPTS),,$(PLACE_DB)))
+$(eval $(call content_hash,grt,$(HASHES)/cts.sha $(GRT_SCRIPTS),,$(CTS_DB)))
 
 $(FLOOR_DB): $(HASHES)/floorplan.sha
 	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
@@ -131,16 +140,31 @@ $(GLOBAL_DB): $(HASHES)/place.sha $(FLOOR_DB)
 $(PLACE_DB): $(GLOBAL_DB)
 	$(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-.PHONY: floorplan place
+$(CTS_DB): $(HASHES)/cts.sha $(PLACE_DB)
+	$(FLOW_MAKE) do-4_1_cts do-4_cts
+
+$(GRT_DB): $(HASHES)/grt.sha $(CTS_DB)
+	$(FLOW_MAKE) do-5_1_grt
+
+$(ROUTE_DB): $(GRT_DB)
+	$(FLOW_MAKE) do-5_2_route
+
+.PHONY: floorplan place cts grt route
 floorplan: $(FLOOR_DB)
 place: $(FLOW_BUILD)/place/srch.def
+cts:   $(FLOW_BUILD)/cts/srch.def
+grt:   $(FLOW_BUILD)/grt/srch.def
+route: $(FLOW_BUILD)/route/srch.def
 
 # ----------------------------------------------------------------------------
-# Exports of the placed design
+# Exports of saved layouts
 # ----------------------------------------------------------------------------
 
 PLACE_DIR  = $(FLOW_BUILD)/place
 GLOBAL_DIR = $(FLOW_BUILD)/global
+CTS_DIR    = $(FLOW_BUILD)/cts
+GRT_DIR    = $(FLOW_BUILD)/grt
+ROUTE_DIR  = $(FLOW_BUILD)/route
 
 # DEF and netlist of a database; $(1) database, $(2) folder
 define export_layout
@@ -155,16 +179,32 @@ $(PLACE_DIR)/srch.def: $(PLACE_DB)
 $(GLOBAL_DIR)/srch.def: $(GLOBAL_DB)
 	$(call export_layout,$(GLOBAL_DB),$(GLOBAL_DIR))
 
+$(CTS_DIR)/srch.def: $(CTS_DB)
+	$(call export_layout,$(CTS_DB),$(CTS_DIR))
+
+$(GRT_DIR)/srch.def: $(GRT_DB)
+	$(call export_layout,$(GRT_DB),$(GRT_DIR))
+
+$(ROUTE_DIR)/srch.def: $(ROUTE_DB)
+	$(call export_layout,$(ROUTE_DB),$(ROUTE_DIR))
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
 # The layout that the checks, early sign-off and equivalence judge: the
-# detailed placement by default, or LAYOUT_STAGE=global for the last of ci-flow.
+# detailed placement by default, LAYOUT_STAGE=global for the last of ci-flow,
+# or cts, grt and route for the later stages.
 LAYOUT_STAGE ?= place
-LAYOUT_DIR    = $(if $(filter place,$(LAYOUT_STAGE)),$(PLACE_DIR),$(GLOBAL_DIR))
-LAYOUT_DB     = $(if $(filter place,$(LAYOUT_STAGE)),$(PLACE_DB),$(GLOBAL_DB))
-LAYOUT_CHECK  = $(if $(filter place,$(LAYOUT_STAGE)),placed,global)
+LAYOUT_DIR    = $(FLOW_BUILD)/$(LAYOUT_STAGE)
+LAYOUT_DB     = $(STAGE_DB_$(LAYOUT_STAGE))
+LAYOUT_CHECK  = $(if $(filter global,$(LAYOUT_STAGE)),global,placed)
+
+STAGE_DB_place  = $(PLACE_DB)
+STAGE_DB_global = $(GLOBAL_DB)
+STAGE_DB_cts    = $(CTS_DB)
+STAGE_DB_grt    = $(GRT_DB)
+STAGE_DB_route  = $(ROUTE_DB)
 
 FLOOR_CHECK = $(PYTHON) $(SRCH_ROOT)/scripts/check_floorplan.py --config $(FLOW_DIR)/config.mk \
   --lef $(KIT_LEF)/sky130_fd_sc_hd.tlef --lef $(KIT_LEF)/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF)
@@ -208,6 +248,81 @@ timing: $(LAYOUT_DIR)/srch.def
 	  || { tail -20 $(LAYOUT_DIR)/timing.log; exit 1; }
 	@head -8 $(LAYOUT_DIR)/timing_func.txt
 
+# Setup at the slow corner and hold at the fast one, in both modes, with
+# propagated clocks. $(1) database, $(2) folder, $(3) parasitics
+TIMING_CORNERS = ss_100C_1v60 ff_n40C_1v95
+
+define stage_timing
+	@for corner in $(TIMING_CORNERS); do for sdc in $(FLOW_SDC); do \
+	  name=$${corner}_$$(basename $$sdc .sdc); \
+	  LAYOUT_IN=$(1) LAYOUT_SDC=$$sdc LAYOUT_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
+	  LAYOUT_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl LAYOUT_PROPAGATED=1 LAYOUT_PARASITICS=$(3) \
+	  LAYOUT_RCX=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules LAYOUT_REPORT=$(2)/timing_$$name.txt \
+	    $(LAYOUT_RUN) $(SRCH_ROOT)/scripts/report_timing.tcl > $(2)/timing_$$name.log 2>&1 \
+	    || { tail -20 $(2)/timing_$$name.log; exit 1; }; \
+	  echo "$$name: $$(grep -E '^(tns|wns|worst slack)' $(2)/timing_$$name.txt | tr '\n' ' ')"; \
+	done; done
+endef
+
+.PHONY: timing-cts timing-grt timing-route
+timing-cts: $(CTS_DIR)/srch.def
+	$(call stage_timing,$(CTS_DB),$(CTS_DIR),placement)
+
+timing-grt: $(GRT_DIR)/srch.def
+	$(call stage_timing,$(GRT_DB),$(GRT_DIR),global_routing)
+
+# with the platform's extraction rules, short of sign-off's
+timing-route: $(ROUTE_DIR)/srch.def
+	$(call stage_timing,$(ROUTE_DB),$(ROUTE_DIR),extraction)
+
+# ----------------------------------------------------------------------------
+# Clock insertion delay
+# ----------------------------------------------------------------------------
+
+# Latest clock arrival at every flop and SRAM clk0 pin, at each corner and
+# mode, against the specification's cap: on the tree with placement wires,
+# or with INSERTION_STAGE=route on the routed and extracted layout.
+# $(1) limit, $(2) name of the reports
+INSERTION_LIMIT   ?= 3.5
+INSERTION_CORNERS  = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+INSERTION_STAGE   ?= cts
+INSERTION_DB       = $(if $(filter route,$(INSERTION_STAGE)),$(ROUTE_DB),$(CTS_DB))
+INSERTION_DIR      = $(if $(filter route,$(INSERTION_STAGE)),$(ROUTE_DIR),$(CTS_DIR))
+INSERTION_WIRES    = $(if $(filter route,$(INSERTION_STAGE)),extraction,placement)
+
+define clock_insertion
+	@status=0; for corner in $(INSERTION_CORNERS); do for sdc in $(FLOW_SDC); do \
+	  name=$(2)_$${corner}_$$(basename $$sdc .sdc); \
+	  LAYOUT_IN=$(INSERTION_DB) LAYOUT_SDC=$$sdc LAYOUT_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
+	  LAYOUT_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl LAYOUT_PARASITICS=$(INSERTION_WIRES) \
+	  LAYOUT_RCX=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	  INSERTION_CORNER=$$corner INSERTION_LIMIT=$(1) INSERTION_REPORT=$(INSERTION_DIR)/$$name.txt \
+	    $(LAYOUT_RUN) $(SRCH_ROOT)/scripts/clock_insertion.tcl > $(INSERTION_DIR)/$$name.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL)" $(INSERTION_DIR)/$$name.log || { tail -5 $(INSERTION_DIR)/$$name.log; status=1; }; \
+	done; done; exit $$status
+endef
+
+.PHONY: check-insertion check-insertion-fails
+check-insertion: $(INSERTION_DIR)/srch.def
+	$(call clock_insertion,$(INSERTION_LIMIT),insertion)
+
+# The check must fail on a tree that breaks its limit: the same tree against
+# a cap of 0.5 ns.
+check-insertion-fails: $(INSERTION_DIR)/srch.def
+	! $(MAKE) --no-print-directory check-insertion INSERTION_LIMIT=0.5
+	@echo "the insertion check failed against a cap of 0.5 ns, as it must"
+
+# ----------------------------------------------------------------------------
+# Global route checks
+# ----------------------------------------------------------------------------
+
+# port-1 tie nets of the SRAMs, each driven by a tie cell and routed
+.PHONY: check-ties
+check-ties: $(GRT_DIR)/srch.def
+	LAYOUT_IN=$(GRT_DB) $(LAYOUT_RUN) $(SRCH_ROOT)/scripts/check_ties.tcl > $(GRT_DIR)/ties.log 2>&1 \
+	  || { grep -E "^(FAIL|CHECK)" $(GRT_DIR)/ties.log | head -20; exit 1; }
+	@grep -E "^CHECK" $(GRT_DIR)/ties.log
+
 # early sign-off of constraints and taps on the placed DEF
 .PHONY: early
 early: $(LAYOUT_DIR)/srch.def
@@ -244,7 +359,7 @@ equivalence-synth: $(EQUIV_DIR)/reference.v $(EQUIV_DIR)/synth_netlist.v
 # Layout picture
 # ----------------------------------------------------------------------------
 
-.PHONY: picture
+.PHONY: picture picture-cts
 picture: $(PLACE_DIR)/srch.def
 	DEF_IN=$< IMAGE_OUT=$(SRCH_ROOT)/doc/srch_placed.png \
 	LEFS='$(KIT_LEF)/sky130_fd_sc_hd.tlef $(KIT_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)' \
@@ -252,3 +367,7 @@ picture: $(PLACE_DIR)/srch.def
 	DEF_IN=$< IMAGE_OUT=$(SRCH_ROOT)/doc/srch_placed_small.png IMAGE_RESOLUTION=4 \
 	LEFS='$(KIT_LEF)/sky130_fd_sc_hd.tlef $(KIT_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)' \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(SRCH_ROOT)/scripts/layout_picture.tcl
+
+# the clock nets after the tree, drawn from each driver to its loads
+picture-cts: $(CTS_DIR)/srch.def
+	$(PYTHON) $(SRCH_ROOT)/scripts/clock_picture.py --def $< --out $(SRCH_ROOT)/doc/srch_clock_tree.png

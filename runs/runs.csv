@@ -5,3 +5,8 @@ r02_first_placement_grown_outline,2026-12-23,detailed placement,-0.14,-0.15,n/a,
 r02_first_placement_short_rows_cut,2026-12-23,detailed placement,-0.07,-0.07,n/a,n/a,n/a,822444,77851,uncommitted
 r03_synthesis_margin,2026-12-23,detailed placement,0.40,0.00,n/a,0.0997,n/a,822524,78211,uncommitted
 r03_synthesis_margin_desp8,2026-12-23,detailed placement,-0.28,-0.86,n/a,n/a,n/a,987856,89388,uncommitted
+r04_clock_tree_hand_trunk,2026-12-24,clock tree before repair,-0.20,n/a,n/a,n/a,n/a,n/a,n/a,uncommitted
+r04_clock_tree,2026-12-24,clock tree,0.58,0.00,0.15,n/a,n/a,843707,80098,uncommitted
+r05_global_route_first,2026-12-24,global route,-0.04,-0.11,0.15,0,n/a,854979,n/a,uncommitted
+r05_global_route_test_mode_free,2026-12-24,global route,0.88,0.00,0.15,0,n/a,850666,80528,uncommitted
+r06_detailed_route,2026-12-24,detailed route,1.45,0.00,0.01,0,0,851218,80601,uncommitted

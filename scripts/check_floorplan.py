@@ -400,18 +400,26 @@ def check_scan(design, masters, stage, report):
             else:
                 loads[net].append((inst, pin))
 
-    def is_buffer(inst):
-        return bool(re.search(r"__(buf|clkbuf)_", components.get(inst, {}).get("master", "")))
+    # Repair leaves buffers, delay cells and inverter pairs on the chains.
+    def stage_of(inst):
+        master = components.get(inst, {}).get("master", "")
+        if re.search(r"__(clk)?inv_", master):
+            return "Y", 1
+        if re.search(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$", master):
+            return "X", 0
+        return None, 0
 
-    def next_links(net, seen):
-        """Scan inputs and output ports behind a net, through buffers."""
+    def next_links(net, seen, inversions=0):
+        """Scan inputs and output ports behind a net, through buffers and
+        inverters, each with the count of inverters on its way."""
         found = []
         for inst, pin in loads.get(net, []):
+            output, inverts = stage_of(inst)
             if inst == "PIN" or pin == "SCD":
-                found.append((inst, pin))
-            elif is_buffer(inst) and (inst, "X") in net_of and inst not in seen:
+                found.append((inst, pin, inversions))
+            elif output and (inst, output) in net_of and inst not in seen:
                 seen.add(inst)
-                found += next_links(net_of[inst, "X"], seen)
+                found += next_links(net_of[inst, output], seen, inversions + inverts)
         return found
 
     def clock_of(inst):
@@ -432,18 +440,24 @@ def check_scan(design, masters, stage, report):
 
     chains = []
     seen_flops = set()
+    inverted = []
     for index in range(8):
         port = f"scan_in[{index}]"
         net = design["pins"].get(port, {}).get("net")
         chain, end = [], None
         links = next_links(net, set()) if net else []
         while links:
-            flops_here = [inst for inst, pin in links if pin == "SCD"]
-            ports_here = [pin for inst, pin in links if inst == "PIN"]
+            flops_here = [(inst, odd) for inst, pin, odd in links if pin == "SCD"]
+            ports_here = [(pin, odd) for inst, pin, odd in links if inst == "PIN" and pin != port]
             if len(flops_here) != 1:
-                end = ports_here[0] if ports_here and not flops_here else None
+                if ports_here and not flops_here:
+                    end = ports_here[0][0]
+                    if ports_here[0][1] % 2:
+                        inverted.append(end)
                 break
-            flop = flops_here[0]
+            flop, odd = flops_here[0]
+            if odd % 2:
+                inverted.append(flop)
             if flop in seen_flops:
                 break
             seen_flops.add(flop)
@@ -465,6 +479,7 @@ def check_scan(design, masters, stage, report):
     report.check(max(lengths) - min(lengths) <= 1, f"chains 1 to 7 balanced ({min(lengths)} to {max(lengths)} flops)")
     missing = flops - seen_flops
     report.check(not missing, f"every scan flop on a chain ({len(missing)} not)")
+    report.check(not inverted, f"no chain link inverts its data ({len(inverted)} do)")
 
 
 # ----------------------------------------------------------------------------
