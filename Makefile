@@ -24,7 +24,7 @@ cases:
 
 # Function on the RTL (testbench, and mutants once the bench passes)
 function:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # Continuous integration: function, placement flow, equivalence and early checks
 ci: model-test function ci-flow equivalence early check-floorplan check-floorplan-fails
