@@ -51,3 +51,6 @@ SIM_RUN = $(SIM_TOOL) sim
 # $(1) work folder, $(2) golden, $(3) netlist, $(4) stages folder or empty,
 # $(5) rtl or netlist: what the golden is, $(6) ports of the macros
 EQUIV_RUN = $(TOOLS_DIR)/equivalence.sh $(1) $(2) $(3) '$(4)' '$(SYNTH_LIBS)' $(SYNTH_TOP) $(TOOL_THREADS) $(5) $(6)
+
+# four-state run of one testbench case: $(1) file list, $(2) plusargs
+FOUR_STATE_RUN = $(SIM_TOOL) sim -f $(1) --top srch_tb --seed 1 $(2)
