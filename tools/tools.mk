@@ -54,3 +54,6 @@ EQUIV_RUN = $(TOOLS_DIR)/equivalence.sh $(1) $(2) $(3) '$(4)' '$(SYNTH_LIBS)' $(
 
 # four-state run of one testbench case: $(1) file list, $(2) plusargs
 FOUR_STATE_RUN = $(SIM_TOOL) sim -f $(1) --top srch_tb --seed 1 $(2)
+
+# scan flush of a layout netlist: $(1) file list, $(2) plusargs
+SCAN_SHIFT_RUN = $(SIM_TOOL) sim -f $(1) --top scan_shift_tb --seed 1 -nospecify $(2)
