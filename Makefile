@@ -45,9 +45,37 @@ four-state:
 	grep -q "^BENCH PASS" $(SIM_DIR)/four_state.log
 	@tail -1 $(SIM_DIR)/four_state.log
 
+# Scan flush of the routed netlist through every chain, with the chain
+# lengths that the floorplan check counted.
+SCAN_NETLIST ?= $(BUILD)/flow/route/srch.v
+SCAN_REPORT  ?= $(BUILD)/flow/route/floorplan_check.txt
+
+.PHONY: scan-shift
+scan-shift:
+	mkdir -p $(SIM_DIR)
+	{ echo tb/scan_shift_tb.sv; echo $(SCAN_NETLIST); echo tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv; \
+	  echo $(KIT_VLOG)/primitives.v; echo $(KIT_VLOG)/sky130_fd_sc_hd.v; echo +define+FUNCTIONAL; } > $(SIM_DIR)/scan_files.f
+	$(PYTHON) -c "import re,sys; print(' '.join('+length%s=%s' % m for m in re.findall(r'chain (\d): scan_in\[\d\] to scan_out\[\d\], (\d+) flops', open(sys.argv[1]).read())))" \
+	  $(SCAN_REPORT) > $(SIM_DIR)/scan_lengths.txt
+	$(call SCAN_SHIFT_RUN,$(SIM_DIR)/scan_files.f,$$(cat $(SIM_DIR)/scan_lengths.txt)) > $(SIM_DIR)/scan_shift.log 2>&1 \
+	  || { tail -20 $(SIM_DIR)/scan_shift.log; exit 1; }
+	grep -q "^SCAN PASS" $(SIM_DIR)/scan_shift.log
+	@grep "^SCAN" $(SIM_DIR)/scan_shift.log
+
+# The flush must fail on a broken chain: a copy of the netlist with one
+# scan data pin tied low.
+.PHONY: scan-shift-fails
+scan-shift-fails:
+	mkdir -p $(SIM_DIR)/broken
+	awk '/\.SCD\(/ && ++seen == 5000 { sub(/\.SCD\([^)]*\)/, ".SCD(1'"'"'b0)") } { print }' $(SCAN_NETLIST) > $(SIM_DIR)/broken/srch.v
+	! $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SIM_DIR)/broken/srch.v SIM_DIR=$(SIM_DIR)/broken > /dev/null 2>&1
+	@grep "^SCAN FAIL" $(SIM_DIR)/broken/scan_shift.log
+	@echo "the flush failed on the broken chain, as it must"
+
 # Whole sign-off on the routed design. The command's clock latency counts
 # registers only, so the insertion cap is checked first on every flop and
 # SRAM clock pin of the routed layout.
 signoff:
 	$(MAKE) --no-print-directory check-insertion INSERTION_STAGE=route
+	$(MAKE) --no-print-directory scan-shift four-state
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/full
