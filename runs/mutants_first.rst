@@ -54,8 +54,14 @@ Mutant Change                                Outcome
                                              not fit the 40 s budget and is not yet written
 ====== ===================================== ============================================
 
-3 Open
+3 Second run
+============
+
+The check ran again in a clean clone with the extended config case (CI entry
+point, eight cores, 1,001 s). It passed with nine survivors: the same as the
+first run without mutant 21, which the config run now catches.
+
+4 Open
 ======
 
-Mutants 6, 103 and 93 are open bench weaknesses. The full mutant check has not
-been run again after the config change.
+Mutants 6, 103 and 93 are open bench weaknesses.
