@@ -384,6 +384,11 @@ a synchronizer's first stage. Clock gates are sky130_fd_sc_hd__sdlclkp cells,
 one per unit enable, with the test enable on scan_en. In the RTL, scan_in is
 unread and scan_out is tied low, so that both revisions have the same pins.
 
+In the first layout the chains hold 100 smp_clk flops (chain 0) and 2,557 clk
+flops each (chains 1 to 7). The scan flush of the routed netlist shifts a
+pattern through all eight chains at the shift period (run record
+scan_shift_first).
+
 7 Floorplan
 ===========
 
