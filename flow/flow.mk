@@ -189,6 +189,49 @@ $(ROUTE_DIR)/srch.def: $(ROUTE_DB)
 	$(call export_layout,$(ROUTE_DB),$(ROUTE_DIR))
 
 # ----------------------------------------------------------------------------
+# Fill, final layout and GDS
+# ----------------------------------------------------------------------------
+
+FINAL_DB  = $(FLOW_RESULTS)/6_final.odb
+FLOW_GDS  = $(FLOW_RESULTS)/6_final.gds
+FINAL_DIR = $(FLOW_BUILD)/final
+
+# Filler cells, metal fill and the final database start from the saved
+# routed database. USE_FILL is set here and not in config.mk, whose hash
+# would start the flow again from the floorplan.
+$(FINAL_DB): $(ROUTE_DB)
+	$(FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW_MAKE) USE_FILL=1 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# The platform's layer map has no entry for the DEF's fill. A run-time copy
+# maps met1 to met5 fill to datatype 28 of each metal's mask layer, as the
+# kit's decks read it.
+FLOW_LYT  = $(FLOW_BUILD)/views/sky130hd.lyt
+FILL_MAP  = 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28';
+
+$(FLOW_LYT): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	@mkdir -p $(@D)
+	sed "s|layer_map('areaid.analog|layer_map($(FILL_MAP)'areaid.analog|" $< > $@
+	grep -q "met5.FILL : 59/28" $@
+
+$(FLOW_GDS): $(FINAL_DB) $(FLOW_LYT)
+	$(FLOW_MAKE) KLAYOUT_TECH_FILE=$(FLOW_LYT) do-gds
+
+# The flow streams the port shapes on the pin datatype alone, so a copy of
+# each goes onto the drawing datatype, where the decks look for metal.
+$(FINAL_DIR)/srch.gds: $(FLOW_GDS)
+	@mkdir -p $(@D)
+	$(PYTHON) $(SRCH_ROOT)/scripts/gds_pins.py $< $@
+
+$(FINAL_DIR)/srch.def: $(FINAL_DB)
+	@mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/6_final.def $@
+	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/srch.v
+
+.PHONY: final
+final: $(FINAL_DIR)/srch.def $(FINAL_DIR)/srch.gds
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 

@@ -10,3 +10,4 @@ r04_clock_tree,2026-12-24,clock tree,0.58,0.00,0.15,n/a,n/a,843707,80098,uncommi
 r05_global_route_first,2026-12-24,global route,-0.04,-0.11,0.15,0,n/a,854979,n/a,uncommitted
 r05_global_route_test_mode_free,2026-12-24,global route,0.88,0.00,0.15,0,n/a,850666,80528,uncommitted
 r06_detailed_route,2026-12-24,detailed route,1.45,0.00,0.01,0,0,851218,80601,uncommitted
+r07_final_signoff,2026-12-24,final (sign-off),0.86,0.00,0.11,n/a,0,n/a,n/a,uncommitted

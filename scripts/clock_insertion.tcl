@@ -9,8 +9,12 @@ foreach library $::env(LAYOUT_LIBS) {
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 source $::env(LAYOUT_RC)
+# The timer sees extracted wires only once they are read back from a SPEF.
 if {[info exists ::env(LAYOUT_PARASITICS)] && $::env(LAYOUT_PARASITICS) eq "extraction"} {
+  set spef [file rootname $::env(INSERTION_REPORT)].spef
   extract_parasitics -ext_model_file $::env(LAYOUT_RCX)
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

@@ -18,8 +18,12 @@ set parasitics placement
 if {[info exists ::env(LAYOUT_PARASITICS)]} {
   set parasitics $::env(LAYOUT_PARASITICS)
 }
+# The timer sees extracted wires only once they are read back from a SPEF.
 if {$parasitics eq "extraction"} {
+  set spef [file rootname $::env(LAYOUT_REPORT)].spef
   extract_parasitics -ext_model_file $::env(LAYOUT_RCX)
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -$parasitics
 }
