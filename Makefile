@@ -76,6 +76,7 @@ scan-shift-fails:
 # registers only, so the insertion cap is checked first on every flop and
 # SRAM clock pin of the routed layout.
 signoff:
+	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory check-insertion INSERTION_STAGE=route
 	$(MAKE) --no-print-directory scan-shift four-state
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/full
