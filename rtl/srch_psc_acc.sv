@@ -258,9 +258,10 @@ module srch_psc_acc (
   end
 
   // list
-  logic        list_valid [8];
-  logic [11:0] list_pos   [8];
-  logic [15:0] list_val   [8];
+  // Packed, so that entry c sits at the same bits as in cand_pos and cand_val.
+  logic [7:0]        list_valid;
+  logic [7:0][11:0]  list_pos;
+  logic [7:0][15:0]  list_val;
   logic [27:0] smaller;
 
   function automatic int pair_index(input int low, input int high);
@@ -450,12 +451,8 @@ module srch_psc_acc (
     end
   end
 
-  always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      cand_pos[12*c +: 12] = list_pos[c];
-      cand_val[16*c +: 16] = list_val[c];
-    end
-  end
+  assign cand_pos = list_pos;
+  assign cand_val = list_val;
 
   // ==========================================================================
   // Sequence
