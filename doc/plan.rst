@@ -394,27 +394,33 @@ scan_shift_first).
 
 The outline is set by the final revision at 47% utilization, where utilization
 is the standard-cell area (taps included, fill and decap excluded) over the
-core less the macros. The table below derives it from the first placement at
-DESP_PER_GEN 4 (run record r02), which includes scan flops, taps and repair.
-The clock tree will add to it, and the outline is fixed again from measured
-areas at RTL freeze.
+core less the macros. It was derived at RTL freeze from the routed base, since
+the clock tree, repair and antenna diodes add to the placed area. No trial
+synthesis of the final revision exists, so its added logic is taken as the
+specification's 8% of the base. The table below gives the derivation.
 
 ====================================================== =============
 Item                                                   Area (um2)
 ====================================================== =============
-Nine SRAM macros, 683.1 x 416.54 um each               2,561,000
-Standard cells at synthesis                            636,000
-Standard cells, base, placed with scan and taps        822,500
-Standard cells, final revision (base plus 8%)          888,300
-Core less macros, base at 43%                          1,913,000
-Core                                                   4,474,600
+Nine SRAM macros, 683.1 x 416.54 um each               2,560,800
+Standard cells at synthesis (run r08)                  635,900
+Standard cells, base, routed (run r08)                 855,100
+Standard cells, final revision (base plus 8%)          923,500
+Core less macros, final revision at 47%                1,964,900
+Core                                                   4,525,700
 ====================================================== =============
 
-At an aspect of 1.6:1 the core is 2,674.9 x 1,672.8 um. The final revision
-then sits at 46.4%, under its 47%. The width is the west clearance, three
-macros, two 60 um column channels and a 491.3 um east logic column. The height
-is the north and south clearances, three macros and the two horizontal
-channels of 204.5 um (A) and 197.6 um (B).
+At an aspect of 1.6:1 with 617 rows, the core is 5,870 sites wide, or 2,700.2 x
+1,678.24 um, which leaves 0.1% for the taps that the wider core adds. The
+routed base in this outline fills 854,231 um2, or 43.3%, so the final revision
+would sit at 46.8% (run r09). A first outline at freeze came from the routed
+area of run r07 (851,218 um2) and measured 855,105 um2 once routed (run r08),
+which would have put the final revision at 47.2%, so the outline was derived
+again from run r08.
+
+The width is the west clearance, three macros, two 62.1 um column channels and
+a 516.6 um east logic column. The height is the north and south clearances,
+three macros and the two horizontal channels A and B of 204.5 um each.
 
 The macros stand in three rows of three columns against the west, north and
 south core edges. Each macro is turned so that its port-0 data edge faces the
@@ -430,27 +436,27 @@ Middle                   PSC2 (faces A)   PRF1 (faces B)   SSC1 (faces A)
 South (faces channel B)  BUF0             BUF1             PRF0
 ======================== ================ ================ ================
 
-The regions and their logic are listed below with their density at the first
-placement (run record r03).
+The regions and their logic are listed below with their density after
+detailed routing (run r09).
 
 ================================== ============================================ ========== =========
 Region                             Logic                                        Memories   Density
 ================================== ============================================ ========== =========
-Channel A (204.5 um)               Sample interface at the west end, matched    PSC0-2     46%
+Channel A (204.5 um)               Sample interface at the west end, matched    PSC0-2     45%
                                    filter, slot accumulation
-Upper east column                  SSC correlator, decoder, scheduler,          SSC0, SSC1 51%
+Upper east column                  SSC correlator, decoder, scheduler,          SSC0, SSC1 53%
                                    configuration and report units, stream ports
-Channel B (197.6 um)               Buffer read and window, eight groups of a    BUF0, BUF1 54%
+Channel B (204.5 um)               Buffer read and window, eight groups of a    BUF0, BUF1 55%
                                    code generator and its despreaders, energy
                                    unit at the east end
-Lower east column                  Metrics, profile access, the final           PRF1, PRF0 47%
+Lower east column                  Metrics, profile access, the final           PRF1, PRF0 46%
                                    revision's pilot-pattern logic
 ================================== ============================================ ========== =========
 
 The floorplan check reports each region's density at placement, at or below
 65% in channel B and the lower east column in the base, so that the final
-revision's added logic (about 43,000 um2, mostly in the energy unit) fits
-there under the same insertion cap.
+revision's added logic (8% of the base, about 68,000 um2, mostly in the energy
+unit) fits there under the same insertion cap.
 
 Clock, reset and scan pins sit on the south edge, with clk at the mouth of the
 channel between columns 1 and 2. The sample interface is on the west edge at
@@ -471,20 +477,23 @@ east column. The matched filter's window gate sits on the trunk line in
 channel A, and the other clock gates stay beside their registers. A hand-built
 trunk with the gates at its taps was tried first and spread the arrivals over
 3.06 ns, because the builder balances no tap net against another and took each
-gate as a leaf of its tap (run record r04). The table below gives the
-insertion delay of the first tree, with placement wires.
+gate as a leaf of its tap (run record r04).
+
+The leaves aim at a clock slew of 180 ps at the slow corner. With the
+libraries' own aim of 163 ps the builder made 2,745 buffers in up to 15 levels,
+and the routed insertion reached 3.26 ns (run r08). At 180 ps it made 1,570
+buffers in 10 to 13 levels. Sign-off caps the clock-pin slew at 150 ps at the
+typical corner, where slews are about 1.6 times shorter than at the slow one.
+The table below gives the insertion delay of the routed tree with extracted
+wires (run r09).
 
 ============= ================= ========= =================
 Corner        clk, every sink   Spread    SRAM clk0 pins
 ============= ================= ========= =================
-ss_100C_1v60  2.703 to 2.854 ns 0.151 ns  2.703 to 2.829 ns
-tt_025C_1v80  1.557 to 1.638 ns 0.082 ns  1.557 to 1.634 ns
-ff_n40C_1v95  1.080 to 1.143 ns 0.062 ns  1.080 to 1.133 ns
+ss_100C_1v60  2.518 to 2.810 ns 0.293 ns  2.518 to 2.741 ns
+tt_025C_1v80  1.455 to 1.618 ns 0.164 ns  1.455 to 1.545 ns
+ff_n40C_1v95  0.999 to 1.142 ns 0.143 ns  0.999 to 1.057 ns
 ============= ================= ========= =================
-
-After detailed routing the base sits at 44.5%, so the final revision's 8% more
-logic would reach about 48%, over its 47%. The outline is derived again from
-the routed area at RTL freeze.
 
 9 Power grid
 ============
@@ -494,7 +503,9 @@ logic regions and channels, and met5 straps over the whole block, including
 the macros. The met5 straps belong to the chip grid and are the block's supply
 pins. The SRAM rings (vccd1, vssd1) join VPWR and VGND through the met5
 straps. Static IR drop must stay within 3% per rail (54 mV at 1.8 V), with
-3 mW taken for each SRAM.
+3 mW taken for each SRAM. The chip grid enters the block at the west and east
+ends of the met5 straps, so sign-off feeds each strap at its two ends and not
+along its whole length. The feed points are generated from the routed DEF.
 
 10 Sizing
 =========
@@ -574,6 +585,10 @@ testbench compares every other field with the model and holds the stamps to
 the throughput limits of the interface specification, section 7. The runs, the
 review findings that they cover and the mutant and coverage checks are listed
 in the design review table (doc/design_review.rst).
+
+The RTL is frozen at commit 5f013b4 (peak picker with a packed candidate list).
+From then on an RTL change needs a reason from a report, a review finding or a
+failing test, and the floorplan keeps the outline of section 7.
 
 12 Final revision
 =================

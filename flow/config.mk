@@ -44,17 +44,19 @@ export SDC_FILE            = $(SRCH_ROOT)/constraints/srch_func.sdc
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# 5,815 sites by 615 rows, a core of 2,674.9 x 1,672.8 um: the measured cell
-# area at 43% over the core less the macros. Across: the west clearance, three
-# macro columns, two column channels and the east column; up: the south
-# clearance, three macro rows, channels B and A and the north clearance.
-export DIE_AREA  = 0 0 2682.26 1678.24
-export CORE_AREA = 3.68 2.72 2678.58 1675.52
+# 5,870 sites by 617 rows, a core of 2,700.2 x 1,678.24 um: the final
+# revision's cell area (the routed base plus 8%) at 47% over the core less the
+# macros, at an aspect of 1.6:1 (doc/plan.rst, section 7). Across: the west
+# clearance, three macro columns, two column channels and the east column; up:
+# the south clearance, three macro rows, channels B and A and the north
+# clearance.
+export DIE_AREA  = 0 0 2707.56 1683.68
+export CORE_AREA = 3.68 2.72 2703.88 1680.96
 
 export FP_MACRO_CLEARANCE_UM  = 10
 export FP_COLUMN_CHANNEL_UM   = 60
 export FP_CHANNEL_A_UM        = 204
-export FP_CHANNEL_B_UM        = 198
+export FP_CHANNEL_B_UM        = 204.5
 export FP_CHANNEL_MOUTH_UM    = 20
 export FP_MACRO_HALO_UM       = 5
 export FP_GCELL_UM            = 6.9
@@ -84,6 +86,12 @@ export CELL_PADDING_TCL       = $(FLOW_DIR)/cell_padding.tcl
 # macro columns 1 and 2. Timing repair waits until the constraints are read
 # again with propagated clocks.
 export PRE_CTS_TCL            = $(FLOW_DIR)/cell_padding.tcl
+
+# Leaves aim at 180 ps of clock slew at the slow corner, in place of the
+# libraries' 163 ps, which took the tree to 15 levels and 3.26 ns of insertion
+# (run r08). Sign-off caps clock-pin slew at 150 ps at the typical corner,
+# about 1.6 times below the slow one.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_slew 0.180
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/clock_repair.tcl
 export FUNC_SDC_FILE          = $(SRCH_ROOT)/constraints/srch_func.sdc
