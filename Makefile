@@ -72,11 +72,20 @@ scan-shift-fails:
 	@grep "^SCAN FAIL" $(SIM_DIR)/broken/scan_shift.log
 	@echo "the flush failed on the broken chain, as it must"
 
+# Supply feed points of the IR check, at the met5 strap ends of the routed
+# layout, into the committed signoff/srch_sources.toml.
+.PHONY: power-sources
+power-sources: $(FINAL_DIR)/srch.def
+	$(PYTHON) scripts/power_sources.py --def $< --out signoff/srch_sources.toml
+
 # Whole sign-off on the routed design. The command's clock latency counts
 # registers only, so the insertion cap is checked first on every flop and
-# SRAM clock pin of the routed layout.
+# SRAM clock pin of the routed layout. The floorplan check counts the scan
+# chains for the flush and holds the utilization to the plan's figure.
 signoff:
 	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory check-floorplan LAYOUT_STAGE=route
 	$(MAKE) --no-print-directory check-insertion INSERTION_STAGE=route
 	$(MAKE) --no-print-directory scan-shift four-state
+	$(MAKE) --no-print-directory power-sources picture-route
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/full

@@ -402,12 +402,21 @@ equivalence-synth: $(EQUIV_DIR)/reference.v $(EQUIV_DIR)/synth_netlist.v
 # Layout picture
 # ----------------------------------------------------------------------------
 
-.PHONY: picture picture-cts
+.PHONY: picture picture-cts picture-route
 picture: $(PLACE_DIR)/srch.def
 	DEF_IN=$< IMAGE_OUT=$(SRCH_ROOT)/doc/srch_placed.png \
 	LEFS='$(KIT_LEF)/sky130_fd_sc_hd.tlef $(KIT_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)' \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(SRCH_ROOT)/scripts/layout_picture.tcl
 	DEF_IN=$< IMAGE_OUT=$(SRCH_ROOT)/doc/srch_placed_small.png IMAGE_RESOLUTION=4 \
+	LEFS='$(KIT_LEF)/sky130_fd_sc_hd.tlef $(KIT_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)' \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(SRCH_ROOT)/scripts/layout_picture.tcl
+
+# the routed layout with its signal layers, for the README and run records
+picture-route: $(ROUTE_DIR)/srch.def
+	DEF_IN=$< IMAGE_OUT=$(SRCH_ROOT)/doc/srch_routed.png IMAGE_RESOLUTION=2 IMAGE_LAYERS='met1 met2 met3 met4' \
+	LEFS='$(KIT_LEF)/sky130_fd_sc_hd.tlef $(KIT_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)' \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(SRCH_ROOT)/scripts/layout_picture.tcl
+	DEF_IN=$< IMAGE_OUT=$(SRCH_ROOT)/doc/srch_routed_small.png IMAGE_RESOLUTION=5 IMAGE_LAYERS='met1 met2 met3 met4' \
 	LEFS='$(KIT_LEF)/sky130_fd_sc_hd.tlef $(KIT_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)' \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(SRCH_ROOT)/scripts/layout_picture.tcl
 

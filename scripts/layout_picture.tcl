@@ -1,5 +1,5 @@
 # ============================================================================
-# layout_picture.tcl : picture of a placed layout from its DEF
+# layout_picture.tcl : picture of a layout from its DEF
 # ============================================================================
 
 foreach lef $env(LEFS) {
@@ -8,10 +8,15 @@ foreach lef $env(LEFS) {
 read_def $env(DEF_IN)
 
 # cells, macros, pins and keep-outs, with the grid and tracks left out
-set shown {}
+set shown [list -display_option {Layers/* false}]
+set layers met4
+if {[info exists env(IMAGE_LAYERS)]} {
+  set layers $env(IMAGE_LAYERS)
+}
+foreach layer $layers {
+  lappend shown -display_option [list Layers/$layer true]
+}
 foreach {control value} {
-  Layers/*                  false
-  Layers/met4               true
   Tracks/*                  false
   Nets/Power                false
   Nets/Ground               false

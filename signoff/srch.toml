@@ -2,7 +2,9 @@
 # srch.toml : sign-off configuration of the base revision
 # ============================================================================
 
-include = "signoff/srch.limits.toml"
+# The supply feed points are generated from the routed DEF by
+# scripts/power_sources.py (make power-sources).
+include = ["signoff/srch.limits.toml", "signoff/srch_sources.toml"]
 design  = "design.json"
 
 [files]
