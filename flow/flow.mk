@@ -232,6 +232,35 @@ $(FINAL_DIR)/srch.def: $(FINAL_DB)
 final: $(FINAL_DIR)/srch.def $(FINAL_DIR)/srch.gds
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, netlist, abstract LEF, and a Liberty view and SPEF for each corner,
+# each corner in a session of its own so that no view takes another corner's
+# delays. The views' constraints are the functional SDC without its driving
+# cells.
+HANDOFF_DIR     = $(FLOW_BUILD)/handoff
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+.PHONY: handoff
+handoff: $(FINAL_DIR)/srch.def $(FINAL_DIR)/srch.gds
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_DIR)/srch.gds $(FINAL_DIR)/srch.v $(HANDOFF_DIR)/
+	cp $(SRCH_ROOT)/constraints/srch_func.sdc $(SRCH_ROOT)/constraints/srch_shift.sdc $(HANDOFF_DIR)/
+	grep -v "^set_driving_cell" $(SRCH_ROOT)/constraints/srch_func.sdc > $(HANDOFF_DIR)/views.sdc
+	@for corner in $(HANDOFF_CORNERS); do \
+	  LAYOUT_IN=$(FINAL_DB) LAYOUT_SDC=$(HANDOFF_DIR)/views.sdc \
+	  LAYOUT_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
+	  LAYOUT_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl LAYOUT_RCX=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner \
+	    $(LAYOUT_RUN) $(SRCH_ROOT)/scripts/handoff_views.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	  test -s $(HANDOFF_DIR)/srch_$$corner.lib && test -s $(HANDOFF_DIR)/srch_$$corner.spef || exit 1; \
+	done
+	rm $(HANDOFF_DIR)/views.sdc
+	@ls $(HANDOFF_DIR)
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
