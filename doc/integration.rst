@@ -10,7 +10,8 @@ Bussum-SRCH integration notes
 1 Block summary
 ===============
 
-srch is a hard block of about 2,675 x 1,673 um core with nine SRAM macros. It
+srch is a hard block of 2,707.56 x 1,683.68 um (core 2,700.2 x 1,678.24 um)
+with nine SRAM macros. It
 runs on the core clock clk (75 MHz) and the front end's sample clock smp_clk
 (7.68 MHz), which are asynchronous. Both revisions share the outline and every
 pin, so the chip floorplan does not change between them.
@@ -58,9 +59,30 @@ scan chains run at 20 MHz with scan_en high, chain 0 on smp_clk.
 
 The block's supplies are its met5 straps, which belong to the chip grid. The
 chip grid must feed them with the static drop inside the block under 3% per
-rail at the workload's power and 3 mW per SRAM.
+rail at the workload's power and 3 mW per SRAM. Sign-off feeds each strap only
+at its west and east ends, where the chip grid enters the block.
 
-6 Status
+6 Hand-off views
+================
+
+make handoff writes the views below from the final layout into
+build/flow/handoff. Parasitics come from the platform's extraction rules, and
+the Liberty views of each corner from that corner's SPEF, with the SRAMs'
+typical timing at every corner.
+
+================================ ============================================
+File                             Content
+================================ ============================================
+srch.gds                         Layout with the SRAMs merged
+srch.v                           Final netlist, scan included
+srch.lef                         Abstract with pins and blockages
+srch_CORNER.lib                  Timing view for ss_100C_1v60, tt_025C_1v80
+                                 and ff_n40C_1v95
+srch_CORNER.spef                 Parasitics of each corner
+srch_func.sdc, srch_shift.sdc    Constraints of both modes
+================================ ============================================
+
+7 Status
 ========
 
 These notes hold for the design as specified. Measured figures, and what is
