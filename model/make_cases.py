@@ -29,6 +29,15 @@ def lines(clk_cycles):
     return int(math.ceil(clk_cycles * LINES_PER_CLK))
 
 
+def clk_cycles(line_count):
+    return int(line_count / LINES_PER_CLK)
+
+
+def next_sample(n, offset):
+    """First sample from n on at offset within its time-base slot."""
+    return n + (offset - n) % SLOT_SAMPLES
+
+
 def header(opcode, length, tag):
     return (opcode << 24) | (length << 16) | tag
 
@@ -167,6 +176,15 @@ class Case:
             self.run()
         return self.merged
 
+    def ready_lines(self, kind, tag):
+        """Line at which each corner has the first report of a type and tag ready."""
+        found = []
+        for corner in srch.corners(self.dpg):
+            model = srch.Srch(self.arrays(), self.packets, self.events, self.dpg, corner)
+            report = next(r for r in model.run() if r.kind == kind and r.tag == tag)
+            found.append((report.ready - srch.FIRST_EDGE) / SMP)
+        return found
+
     def results(self, kind):
         """Early-corner results of dwell reports of one type, in order sent."""
         return [r for r, _ in self.merged if r.kind == kind]
@@ -267,7 +285,7 @@ def workload(dpg):
 
 
 def search_case(dpg):
-    case = Case("search", dpg, 12, "Three-step search from samples alone")
+    case = Case("search", dpg, 12, "Round aborted while it verifies, then a whole round")
     strong = dl.Cell(221, 30718, [dl.Path(0, 1.0), dl.Path(4, 0.8, 1.1), dl.Path(11, 0.6, 2.5),
                                   dl.Path(23, 0.5, 4.0)], cpich=0.6, psc=1.0, ssc=1.0, data=0.4, data_seed=31)
     cells = [
@@ -280,20 +298,62 @@ def search_case(dpg):
     case.write(srch.REG_PSC, [0x00100601])
     case.write(srch.REG_SSC, [0x00000701])
     case.samples(400)
-    case.search_round()
+    aborted_tag = case.search_round("SEARCH aborted while it verifies")
 
-    # Step 1 starts at n = 510 and step 2 at n = 10,240
-    step2_end = 10240 + SLOT_SAMPLES * 14 + 2 * 2559 + 511
-    decode = lines(120000)
-    dwells = 8 * late_dwell_lines(dpg, "verify") + len(cells) * late_dwell_lines(dpg, "path")
-    case.samples_to(step2_end + decode + dwells + 100)
+    # First round: step 1 at n = 510, step 2 and its capture from n = 10,240
+    first_step2_end = 10240 + SLOT_SAMPLES * 14 + 2 * 2559 + 511
+    case.samples_to(first_step2_end + lines(120000) + 100)
+    decoded_early, decoded_late = case.ready_lines(srch.RPT_STEP2, aborted_tag)
+
+    # A capture across the decode of both corners holds the first dwell until
+    # it completes, so that the ABORT and the stall below meet the same dwell
+    # at every corner.
+    capture_end = int(decoded_late) + 400
+    capture_start = capture_end - search.CAPTURE_SIZE
+    capture_gate = capture_start - FRAME_SAMPLES + 100
+    case.require(capture_start < decoded_early - 300, "capture does not cover the decode")
+    case.require(capture_gate > 10240 + search.CAPTURE_SIZE, "CAPTURE sent before the round's own")
+    case.capture(capture_start % FRAME_SAMPLES, "CAPTURE across the decode", capture_gate)
+
+    # ABORT during the first dwell, then the next round
+    case.samples_to(capture_end + 60)
+    case.abort("ABORT while the first dwell runs")
+
+    # A SEARCH right behind the ABORT can still meet the round (code 6)
+    case.samples(5)
+    search_tag = case.search_round()
+    step1 = next_sample(case.line + 2, 510)
+    step2 = next_sample(step1 + SLOT_SAMPLES, 0)
+    step2_end = step2 + SLOT_SAMPLES * 14 + 2 * 2559 + 511
+    decoded = step2_end + lines(120000) + 150
+
+    # Report link low from before the dwell's result until the next round has
+    # decoded, so that the aborted round's report waits with the next round's
+    # step reports
+    case.samples_to(capture_end + 80)
+    case.event(5, clk_cycles(decoded - case.line))
+
+    # The tail is sized for four despreaders per generator, the slowest path
+    # search, because the noise of a chunk depends on its length and the
+    # second round must see the same samples at every DESP_PER_GEN.
+    dwells = 8 * late_dwell_lines(4, "verify") + len(cells) * late_dwell_lines(4, "path")
+    case.samples_to(decoded + dwells + 100)
     case.finish()
 
     done = case.results(srch.RPT_DONE)
-    case.require(len(done) == 1, "no DONE")
+    case.require([r.tag for r in done] == [search_tag], "DONE tags %s" % [r.tag for r in done])
     found = {(r.job.result["code"], r.job.result["timing"]) for r in case.results(srch.RPT_VERIFY)
-             if r.job.result["verified"]}
+             if r.tag == search_tag and r.job.result["verified"]}
     case.require(all((c.code, c.timing) in found for c in cells), "not every cell found: %s" % sorted(found))
+
+    aborted = [r for r, _ in case.merged if r.tag == aborted_tag and r.kind in (srch.RPT_VERIFY, srch.RPT_PATH)]
+    case.require([r.kind for r in aborted] == [srch.RPT_VERIFY], "aborted round sent %s" % aborted)
+    case.require(aborted[0].job.result["verified"], "the dwell in progress at the ABORT did not verify")
+    for model, reports in case.runs:
+        held = next(r for r in reports if r.tag == aborted_tag and r.kind == srch.RPT_VERIFY)
+        step2_report = next(r for r in reports if r.tag == search_tag and r.kind == srch.RPT_STEP2)
+        case.require(held.end > step2_report.ready,
+                     "%s corner: the aborted round's report leaves before the STEP2" % model.corner.name)
     return case
 
 
@@ -754,9 +814,13 @@ The cases cover the following.
 
 * workload: a capture, then four VERIFY and four PATH jobs, interleaved, all
   queued while the capture runs. The testbench measures the throughput here.
-* search: a whole search round with one PSC slot and one SSC frame, on a
+* search: a first round whose verification waits for a CAPTURE packet that
+  runs across its decode, stopped by ABORT during its first dwell, then a
+  whole search round with one PSC slot and one SSC frame. The cells are a
   strong cell with four paths and three weaker cells, one of them 40 chips
-  from the strong one. Step 2 runs through the time-base wrap at 76,800.
+  from the strong one. The report link is held low from before the aborted
+  dwell's result until the second round has decoded, and step 2 of the second
+  round runs through the time-base wrap at 76,800.
 * window: one cell with a path at every eighth position, searched with the
   window moved by 0 to 7 half-chips, so that every position holds a detected
   path in some job, and a single-path cell at positions 0, 63, 64 and 127.

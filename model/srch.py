@@ -261,6 +261,7 @@ class Srch:
         self.capture_running = None
         self.buffer = None
         self.queue = []
+        self.claimed = 0
         self.bank_free = 0.0
         self.reserved = 0
         self.sources = {name: [] for name in SOURCES}
@@ -285,6 +286,10 @@ class Srch:
 
     def field(self, reg, shift, bits):
         return (self.regs[reg] >> shift) & ((1 << bits) - 1)
+
+    def queue_free(self):
+        """Entries that neither a job nor an accepted VERIFY or PATH packet holds."""
+        return QUEUE_SIZE - len(self.queue) - self.claimed
 
     # ------------------------------------------------------------------
     # Main loop
@@ -449,7 +454,7 @@ class Srch:
 
     def try_round_jobs(self):
         r = self.round
-        if r is None or not r.jobs_to_enter or len(self.queue) >= QUEUE_SIZE or self.core_in_reset:
+        if r is None or not r.jobs_to_enter or self.queue_free() <= 0 or self.core_in_reset:
             return False
         self.queue.append(r.jobs_to_enter.pop(0))
         return True
@@ -604,6 +609,8 @@ class Srch:
         if not self.can_accept(action):
             return False
         state["accepted"] = True
+        if action[0] == 0 and action[1] in (OP_VERIFY, OP_PATH):
+            self.claimed += 1
         self.push(self.now + self.corner.accept_latency * CLK, "accept", packet, action)
         self.last_packet_done = self.now
         self.packet_index += 1
@@ -657,7 +664,7 @@ class Srch:
         if opcode == OP_PROFILE:
             return not self.sources["profile"]
         if opcode in (OP_VERIFY, OP_PATH):
-            return len(self.queue) < QUEUE_SIZE
+            return self.queue_free() > 0
         if opcode == OP_CAPTURE:
             return self.capture_pending is None
         return True
@@ -691,8 +698,10 @@ class Srch:
         elif opcode == OP_CAPTURE:
             self.capture_pending = {"start": payload[0] & 0x1FFFF, "tag": tag}
         elif opcode == OP_VERIFY:
+            self.claimed -= 1
             self.queue.append(Job("verify", tag, group=(payload[0] >> 17) & 0x3F, timing=payload[0] & 0x1FFFF))
         elif opcode == OP_PATH:
+            self.claimed -= 1
             self.queue.append(Job("path", tag, code=payload[0] & 0x1FFF, slot=(payload[0] >> 16) & 0xF,
                                   window=payload[1] & 0x1FFFF))
         elif opcode == OP_PROFILE:

@@ -168,3 +168,45 @@ def test_packet_checks_in_table_order(words, code):
     samples = (np.zeros(1, dtype=bool), np.zeros(1, dtype=np.int64), np.zeros(1, dtype=np.int64))
     model = srch.Srch(samples, [], [], 8, srch.corners(8)[0])
     assert model.check_packet(srch.Packet(0, words))[0] == code
+
+
+# --------------------------------------------------------------------------
+# Scheduler
+# --------------------------------------------------------------------------
+
+def idle_samples(count):
+    return np.zeros(count, dtype=bool), np.zeros(count, dtype=np.int64), np.zeros(count, dtype=np.int64)
+
+
+def test_job_packets_wait_for_a_free_queue_entry():
+    # The late corner executes a packet three cycles after its last word, so
+    # a second VERIFY reaches its last word before the first one is queued.
+    verify = [srch.Packet(10, [(srch.OP_VERIFY << 24) | (1 << 16) | tag, (3 << 17) | 1000]) for tag in (1, 2)]
+    model = srch.Srch(idle_samples(400), verify, [], 8, srch.corners(8)[1])
+    model.queue = [srch.Job("verify", 99) for _ in range(srch.QUEUE_SIZE - 1)]
+    model.run()
+    assert len(model.queue) == srch.QUEUE_SIZE
+    assert model.packet_index == 1
+
+
+def test_abort_lets_the_dwell_in_progress_report_and_queues_nothing_after_it():
+    cell = dl.Cell(213, 2 * 5120 * 3 + 1501, [dl.Path(0, 1.0), dl.Path(6, 0.5, 1.0)], cpich=0.5, psc=0.7,
+                   ssc=0.7, data=0.5)
+    buffer_i, buffer_q = dl.samples([cell], 4096, noise=1.2, seed=3)
+    abort = srch.Packet(40, [(srch.OP_ABORT << 24) | 5])
+    model = srch.Srch(idle_samples(2000), [abort], [], 8, srch.corners(8)[1])
+    model.buffer = (buffer_i, buffer_q, 0, int((buffer_i ** 2 + buffer_q ** 2).sum()))
+
+    # two hypotheses of a round, the first of which verifies
+    round_ = srch.Round(7)
+    round_.state = "dwells"
+    round_.jobs_to_enter = [srch.Job("verify", 7, group=cell.group, timing=cell.timing - 1, hypothesis=h,
+                                     round=round_) for h in (0, 1)]
+    round_.jobs_open = 2
+    model.round = round_
+    reports = model.run()
+
+    assert [(r.kind, r.tag) for r in reports] == [(srch.RPT_VERIFY, 7)]
+    assert reports[0].payload[0] >> 30 == 0b11
+    assert model.regs[srch.REG_SLOT] == 0
+    assert model.round is None and not model.queue
