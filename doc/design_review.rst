@@ -135,7 +135,8 @@ first placement and synthesis (run records r01 to r03). Finding 8 is closed
 by the first global route, where all 99 port-1 tie nets were driven and routed
 (run record r05). The insertion script of finding 9 measured 2.85 ns on the
 first tree and failed against a cap of 0.5 ns, as it must (run record r04),
-and make signoff now runs it on the routed layout, where sign-off read
-2.88 ns (run record r07). Finding 14 is closed by the SRAM address and mask
-pins listed as macro pins, with the electrical check passing in run r07.
+and make signoff now runs it on the routed layout, where it read 2.81 ns in
+the outline derived at RTL freeze (run record r09). Finding 14 is closed by the SRAM address and mask
+pins listed as macro pins, with the electrical check passing in runs r07 and
+r09.
 Findings 11 and 16 belong to the final revision, which is not built yet.
