@@ -22,13 +22,9 @@ on the router's wires, with the hold margin of 0.15 ns.
 
 The first route on the r04 tree left no hard overflow. After repair and the
 incremental routes, 37 gcell edges held one track more than the held-back
-capacity allows, and every one still had free tracks:
-
-::
-
-   [INFO GRT-9038] Overflow of the first routes: 12264 tracks on 6465 gcell edges
-   [INFO GRT-9010] 37 gcell edges exceed the adjusted capacity by 37 tracks; all have free tracks.
-   [INFO GRT-9011] Tightest area (1807.8, 1104.0) (1835.4, 1131.6) um: 104% of what detailed routing can fill
+capacity allows, and every one still had free tracks. The tightest area, at
+(1807.8, 1104.0) to (1835.4, 1131.6) um, held 104% of what detailed routing
+can fill. The router's lines are kept in tools/log_excerpts.rst.
 
 Every SRAM port-1 pin (clk1, csb1, addr1) reached a tie cell over a routed
 net (make check-ties), and repair_antennas left no violation:

@@ -72,12 +72,8 @@ Sign-off read hold at the fast corner as +0.11 ns, where the flow had read
 +0.01 ns in run r06. The cause was the flow's scripts and not the layout.
 report_timing.tcl and clock_insertion.tcl ran extract_parasitics and then
 timed the layout, but the timer takes extracted wires only from a SPEF that is
-read back, so the routed figures of run r06 had no wire load at all:
-
-::
-
-   [INFO RCX-0045] Extract 61050 nets, 1488299 pieces of metal, 835579 ccs
-   [INFO LPN-0014] Timing and power see no wires until write_spef and read_spef bring them this extraction
+read back, so the routed figures of run r06 had no wire load at all. The
+layout tool's log says so after each extraction (tools/log_excerpts.rst).
 
 Both scripts now write the SPEF beside their report and read it back. With
 the same platform rules, the flow's routed figures then agree with sign-off

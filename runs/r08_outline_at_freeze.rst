@@ -41,8 +41,8 @@ insertion delay of 3.26 ns was over the base's 3.0 ns target.
 ===============
 
 The tree builder's leaves aimed at the libraries' 163 ps of clock slew, which
-bounded every leaf (LPN-0154) to four to six sinks on average, so the tree
-needed two more levels. Trial trees on the placed database of this run gave
+the builder's log names as the bound on every leaf. The leaves drove four to
+six sinks on average, so the tree needed two more levels. Trial trees on the placed database of this run gave
 the latencies below (tree builder's estimate, placement wires). Larger
 clock buffers in the trunk made the tree slower, and a cap of 16 sinks a leaf
 changed nothing.

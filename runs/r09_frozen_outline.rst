@@ -22,9 +22,9 @@ routed layout gave the figures below.
    PASS  channel B density 54.9% (at most 65%)
    PASS  east column, lower density 45.6% (at most 65%)
    PASS  ss_100C_1v60  srch_func clk  17908 sinks  earliest  2.518  latest  2.810  spread  0.293  sram 2.518-2.741
-   [INFO CTS-0901]  Latency 2653.4 - 2727.2 ps, skew 73.8 ps, largest slew at a register 180.1 ps, wire 228930 um
 
-Global routing ended with 36 tracks over the router's adjusted capacity on 35
+The tree builder estimated 2.65 to 2.73 ns of latency with placement wires and
+180 ps of slew at the registers. Global routing ended with 36 tracks over the router's adjusted capacity on 35
 gcell edges, all of which still had free tracks, and detailed routing ended
 with no violation and no antenna fault.
 
