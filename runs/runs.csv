@@ -12,4 +12,5 @@ r05_global_route_test_mode_free,2026-12-24,global route,0.88,0.00,0.15,0,n/a,850
 r06_detailed_route,2026-12-24,detailed route,1.45,0.00,0.01,0,0,851218,80601,uncommitted
 r07_final_signoff,2026-12-24,final (sign-off),0.86,0.00,0.11,n/a,0,n/a,n/a,uncommitted
 r08_outline_at_freeze,2026-12-24,detailed route,0.81,0.00,0.12,0,0,855105,83031,uncommitted
-r09_frozen_outline,2026-12-24,final (sign-off),,,,0,0,854231,81300,c4c50aa
+r09_frozen_outline,2026-12-24,final (sign-off),0.80,0.00,0.12,0,0,854231,81300,c4c50aa
+r10_signoff_pass,2026-12-24,final (sign-off),0.80,0.00,0.12,0,0,854231,81300,be90d1b
