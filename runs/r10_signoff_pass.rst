@@ -41,7 +41,26 @@ Mutants caught, all                27 of 30      27 of 30
 Mutants caught, control            14 of 20      15 of 20
 ================================== ============= =============
 
-2 Not covered
+2 make signoff from a clean clone
+=================================
+
+make signoff then ran as one command in a clean clone of commit 4e60f1d, with
+build/ linked to an empty folder. It synthesized the RTL, built the layout to
+the GDS and ran the routed floorplan check, the insertion check, the scan
+flush, the four-state run, the feed points, the routed picture and the
+sign-off command, in 59 minutes and 42 seconds. The layout, the generated feed
+points and the pictures came out byte for byte as committed, and the verdict
+was the same. The clone had no locked limits beside it, so lock was not
+applicable there.
+
+::
+
+   PASS  utilization 43.3% of the core less the macros (near 43%, at most 47%), 854231 um2 in 81300 cells
+   SCAN PASS 8 chains flushed over 8192 cycles
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS srch: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+3 Not covered
 =============
 
 The note lines of the run stand as printed: nine compare points of the rtl

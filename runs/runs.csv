@@ -14,3 +14,4 @@ r07_final_signoff,2026-12-24,final (sign-off),0.86,0.00,0.11,n/a,0,n/a,n/a,uncom
 r08_outline_at_freeze,2026-12-24,detailed route,0.81,0.00,0.12,0,0,855105,83031,uncommitted
 r09_frozen_outline,2026-12-24,final (sign-off),0.80,0.00,0.12,0,0,854231,81300,c4c50aa
 r10_signoff_pass,2026-12-24,final (sign-off),0.80,0.00,0.12,0,0,854231,81300,be90d1b
+r10_make_signoff_clean_clone,2026-12-24,final (sign-off),0.80,0.00,0.12,0,0,854231,81300,4e60f1d
