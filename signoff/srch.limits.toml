@@ -78,3 +78,9 @@ max    = 2300
 figure = "path_cycles_at_8"
 value  = "bench_path_cycles * bench_desp_per_gen / 8"
 max    = 4500
+
+# Outline fixed at RTL freeze: a die of 2,707.56 x 1,683.68 um, sized for the
+# final revision's cells at 47% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 4558700
