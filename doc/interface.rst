@@ -213,12 +213,14 @@ next step or dwell that latches it.
 Address Name      Type Reset    Fields
 ======= ========= ==== ======== =============================================================
 0x00    ID        RO   53524348 Identifier
-0x01    BUILD     RO   00000004 Bits 7:0 DESP_PER_GEN (4 shown), bits 15:8 revision (0 base, 1 final)
+0x01    BUILD     RO   00000004 Bits 7:0 DESP_PER_GEN (4 shown), bits 15:8 revision (0 base, 1 final;
+                                00000104 in the final revision)
 0x02    PSC       RW   00100601 Bits 3:0 psc_slots (1 to 15, 0 reads as 1), bits 11:8 psc_shift,
                                 bits 21:16 psc_excl (chips)
 0x03    SSC       RW   00000701 Bits 3:0 ssc_frames (1 to 8, 0 reads as 1, 9 to 15 as 8),
                                 bits 11:8 ssc_shift
-0x04    VER       RW   00000040 Bits 7:0 ver_thr (sixteenths)
+0x04    VER       RW   00000040 Bits 7:0 ver_thr (sixteenths); final revision: bits 15:8
+                                div_thr (sixteenths), reset 00001840
 0x05    PATH      RW   80206004 Bits 2:0 prf_shift, bits 15:8 path_thr (sixteenths),
                                 bits 23:16 ps_pre (half-chips), bit 31 auto_path
 0x06    STATUS    RW1C 00000000 Bit 0 OVERFLOW, bit 1 RESTART, bit 2 ROUND (read only,
@@ -229,7 +231,9 @@ Address Name      Type Reset    Fields
 ======= ========= ==== ======== =============================================================
 
 The PSC register field psc_excl resets to 16 chips, psc_shift to 6 and psc_slots
-to 1. The SSC register resets to one frame and an ssc_shift of 7. The PATH
+to 1. In the final revision div_thr resets to 24 and is the diversity flag's
+threshold (plan section 12.3), and in the base revision bits 15:8 of VER read
+as zero. The SSC register resets to one frame and an ssc_shift of 7. The PATH
 register resets to prf_shift 4, path_thr 96, ps_pre 32 and auto_path on.
 Writing a 1 to a STATUS flag clears it.
 
@@ -246,7 +250,7 @@ psc_slots, psc_shift,      The first sample of step 1
 psc_excl
 ssc_frames, ssc_shift      The first sample of step 2
 ver_thr, prf_shift,        The dispatch of each dwell
-path_thr
+path_thr, div_thr
 ps_pre, auto_path, SLOT    The verification result that queues a path search
 ========================== ====================================================
 
@@ -314,7 +318,7 @@ Type   Name       Length  Sent for
 0x92   CAPTURE    2       Each completed capture
 0x93   DONE       1       The end of a search round
 0xA0   VERIFY     7       Each verification dwell
-0xA1   PATH       7       Each path search
+0xA1   PATH       7 or 8  Each path search (8 in the final revision)
 0xB0   PROFILE    65      PROFILE
 ====== ========== ======= ==================================================
 
@@ -401,6 +405,24 @@ Word   Bits   PATH field
 7      16:0   Capture start hc B
 7      27:24  DESP_PER_GEN
 ====== ====== ====================================================================
+
+In the final revision the PATH report has eight words. Words 1 to 7 are as
+above, and word 8 holds the antenna-2 figures of plan section 12.3, taken at
+the strongest path.
+
+====== ====== ====================================================================
+Word   Bits   PATH field, final revision
+====== ====== ====================================================================
+8      31     Diversity flag (0 with no detected path)
+8      26:24  Number n+ of the dwell's six symbols with antenna-2 sign +1 (2 to 4)
+8      15:0   Antenna-2 Ec/Io in 1/256 dB, two's complement (0x8000 with no
+              detected path, E2 of 0 or P of 0)
+====== ====== ====================================================================
+
+Bits not listed are zero. A receiver tells the two formats apart by the
+payload length in the header, 7 in the base revision and 8 in the final one,
+which the revision field of BUILD confirms. The back-pressure and reset rules
+of sections 1.3 and 6.6 apply to the longer report unchanged.
 
 6.5 PROFILE report
 ------------------

@@ -593,26 +593,139 @@ failing test, and the floorplan keeps the outline of section 7.
 12 Final revision
 =================
 
-The final revision adds second-antenna pilot detection to the path search. With
-transmit diversity the antenna-2 pilot carries a sign s_t of +1 or -1 on each
-symbol, set by the symbol number in the frame (3GPP TS 25.211, section 5.3.3.1),
-while antenna 1 sends a constant pilot. Because a dwell covers six whole symbols
-from a symbol boundary of the cell, each symbol sum belongs to one sign.
+The final revision adds second-antenna pilot detection to the path search. It
+reports, for each path search, whether the cell transmits the antenna-2 pilot
+of transmit diversity and the antenna-2 Ec/Io at the strongest path. The
+verification dwell, the profile and every base figure stay as in sections 2.6
+to 2.8. The first customer build is the base revision, so the final revision
+is kept as a patch set on the frozen base (section 12.6).
 
-For each position the energy unit keeps the complex sums C+ over the symbols
-with s_t = +1 and C- over those with s_t = -1, with n+ and n- symbols. The
-antenna amplitudes are
+12.1 Pilot pattern and signs
+----------------------------
+
+With transmit diversity, antenna 1 sends the pilot symbol A on every symbol and
+antenna 2 sends s_k A on symbol k of the frame (k = 0 to 149), the pattern of
+3GPP TS 25.211, section 5.3.3.1, as this specification takes it:
+
+* s_k = -1 when k mod 4 is 0 or 1, and s_k = +1 when k mod 4 is 2 or 3
+
+The pattern restarts at every frame boundary, so symbols 148, 149, 0 and 1
+carry four equal signs. A path-search dwell starts at code phase k0, a
+multiple of 256 (section 2.6), so its symbol t = 0 to 5 is symbol
+k(t) = (k0 / 256 + t) mod 150 of the frame, and every position of the window
+shares these six signs. Six consecutive symbols hold n+ = 2, 3 or 4 symbols
+with s = +1 and n- = 6 - n+ with s = -1, at a frame boundary too, so both
+groups are never empty.
+
+12.2 Sign-group sums and amplitudes
+-----------------------------------
+
+For each position the symbol sums S_t of section 2.6 are split by sign into
+C+ (the sum over the n+ symbols with s = +1) and C- (the sum over the n-
+symbols with s = -1). The antenna amplitudes per symbol are half the sum and
+half the difference of the sign-group means:
 
 * A1 = (C+ / n+ + C- / n-) / 2
 * A2 = (C+ / n+ - C- / n-) / 2
 
-so that antenna 1 cancels from A2 for any mix of signs, and the reverse. A sum
-of seven signed symbols would never cancel antenna 1 and would report a cell
-without diversity at about -20 dB on antenna 2. The diversity flag is set when
-the antenna-2 energy of the strongest path exceeds a threshold over the noise
-floor N_P, and the antenna-2 Ec/Io is formed as in section 2.8. The figures stay
-in the energy unit's registers, since the profile RAMs are full.
+A constant antenna-1 pilot cancels from A2 for every mix of signs, and the
+antenna-2 pilot from A1. A sum over the symbols weighted by s_t alone would
+keep (n+ - n-) / 6 of antenna 1 and report a cell without diversity at about
+-10 dB on antenna 2 when n+ and n- differ.
+
+The hardware forms A2 without a division. Each symbol sum is weighted by
+w_t = n- when s_t = +1 and w_t = -n+ when s_t = -1, and
+
+* D = sum over t = 0 to 5 of w_t x S_t = 2 n+ n- x A2 (complex, 18 bits per
+  part, since abs(D) is at most 2 n+ n- x 4,096 = 73,728 per part)
+* E2 = (abs(D)^2 x K) >> 20, with K = 96 when n+ n- = 8 and K = 76 when
+  n+ n- = 9 (20 bits)
+
+K is 6,144 / (n+ n-)^2 rounded (exact for 8, 0.2% high for 9), so that
+E2 = 6 abs(A2)^2 / 256 is the six-symbol energy that an antenna-1 pilot of the
+same amplitude gives in E (section 2.6). Because the weights sum to zero, D is
+exactly 0 for any constant pilot, and the antenna-2 figures of a cell without
+diversity are noise alone.
+
+12.3 Strongest path, diversity flag and antenna-2 Ec/Io
+--------------------------------------------------------
+
+E2 is formed for every position of the window and kept for the strongest
+path, the detected position with the largest P(p) and the lowest position on
+a tie (section 2.8). Since detection rises with P(p), this is the position of
+the largest P(p) over the window whenever any path is detected. With
+
+* P2 = min(65,535, E2 >> prf_shift) at the strongest path
+
+the diversity flag is set when a path is detected and
+
+* 16 x P2 > div_thr x N_P
+
+and the antenna-2 Ec/Io is
+
+* ecio2 = floor((LOG2Q(4 E2) - LOG2Q(3 P)) x 771 / 256), saturated to
+  -32,767 to 32,767, in 1/256 dB
+
+which is the verification formula of section 2.8 with E2 for E*. ecio2 is
+0x8000 when no path is detected, E2 is 0 or P is 0, and the flag is then 0.
+
+The threshold div_thr is in sixteenths of N_P and resets to 24. Without
+antenna 2, D is a complex Gaussian sum whose variance is
+6 n+ n- sigma^2, with sigma^2 = P / 8 the noise of one symbol sum (one sample
+a chip of power P / 4,096, 256 chips and a code chip of power 2). The mean of
+E2 is then 1.5 / (n+ n-) of N_P's, that is 0.1875 N_P at n+ n- = 8 and
+0.167 N_P at 9, and E2 is exponential. At div_thr = 24 the threshold is
+1.5 N_P, 8 and 9 times that mean, so a cell without diversity is flagged with
+a probability of exp(-8) = 3.4 x 10^-4 (n+ = 2 or 4) or exp(-9) =
+1.2 x 10^-4 (n+ = 3) per path search. The same threshold is met by an
+antenna-2 pilot of Ec/Io = 10 log10(1.5 x 3 x 4 / 3,072) = -22.3 dB, so an
+antenna 2 at 10 dB below an antenna 1 of -12 dB or more is flagged with a
+margin of 0.3 dB or more, before noise.
+
+12.4 Registers and reports
+--------------------------
+
+The final revision reads 1 in the revision field of BUILD, has div_thr in the
+VER register and sends an eight-word PATH report whose word 8 carries the flag,
+n+ and ecio2 (interface specification, sections 4 and 6.4). A receiver tells
+the formats apart by the payload length in the header (7 or 8) and by BUILD.
+Every other report is the same in both revisions.
+
+12.5 Datapath and cycles
+------------------------
+
+The scheduler passes k0 / 256 of each dwell to the energy unit, which forms
+the six signs, n+ and the weights at dispatch. Beside the energy chain, a
+second chain of 8 DESP_PER_GEN entries holds D for each despreader and turns
+with it once a symbol, the drained symbol sum being weighted by a shift and add
+at the chain's head. At the last symbol of a pass each position's D is squared
+and scaled to E2 in a pipeline beside the profile write, and a tracker keeps
+P(p), the position and E2 of the strongest position so far. The metrics unit
+forms the flag and ecio2 with its logarithm after the base figures.
+
+The antenna-2 work runs beside the drain and adds only the second logarithm
+to the metrics sequence, so a path search takes a few tens of cycles more and
+a group hypothesis none. The limits still hold: at most 2,300 cycles per group
+hypothesis and at most 4,500 x 8 / DESP_PER_GEN cycles per path search.
+
+12.6 Implementation as an ECO
+-----------------------------
+
+The base revision's RTL, testbench, constraints and scripts stay frozen. The
+final revision's RTL, model and test changes are patches in eco/, which make
+applies to a copy of the tree in the build folder, and the final revision's
+layout is built from the base's floorplan database with the base's hooks.
+The final revision has its own sign-off configuration with the same limits, a
+frozen table that holds its ports, pins, pin order and outline to the base's
+final layout, and its antenna-2 figures as goals.
+
+The added logic is placed with the energy unit at the east end of channel B
+and in the lower east column, which both stay at or below 65% density
+(design review finding 5). The clock insertion cap of 3.5 ns holds in both
+revisions.
 
 The final revision's testbench adds cells with and without transmit diversity,
-an antenna 2 at 10 dB below antenna 1 at several relative phases, and windows
-whose six symbols hold two, three or four symbols of each sign.
+an antenna 2 at 10 dB below antenna 1 at four relative phases, windows whose
+six symbols hold two, three and four symbols of each sign, a frame boundary
+inside the dwell, and the longer reports under back-pressure and a reset in
+mid-report.
