@@ -407,8 +407,8 @@ Word   Bits   PATH field
 ====== ====== ====================================================================
 
 In the final revision the PATH report has eight words. Words 1 to 7 are as
-above, and word 8 holds the antenna-2 figures of plan section 12.3, taken at
-the strongest path.
+above, and word 8 holds the antenna-2 figures of plan section 12.3, taken over
+the detected paths like the Ec/Io of word 3.
 
 ====== ====== ====================================================================
 Word   Bits   PATH field, final revision
@@ -416,7 +416,7 @@ Word   Bits   PATH field, final revision
 8      31     Diversity flag (0 with no detected path)
 8      26:24  Number n+ of the dwell's six symbols with antenna-2 sign +1 (2 to 4)
 8      15:0   Antenna-2 Ec/Io in 1/256 dB, two's complement (0x8000 with no
-              detected path, E2 of 0 or P of 0)
+              detected path, E2sum of 0 or P of 0)
 ====== ====== ====================================================================
 
 Bits not listed are zero. A receiver tells the two formats apart by the

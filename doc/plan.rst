@@ -595,7 +595,7 @@ failing test, and the floorplan keeps the outline of section 7.
 
 The final revision adds second-antenna pilot detection to the path search. It
 reports, for each path search, whether the cell transmits the antenna-2 pilot
-of transmit diversity and the antenna-2 Ec/Io at the strongest path. The
+of transmit diversity and the antenna-2 Ec/Io over the detected paths. The
 verification dwell, the profile and every base figure stay as in sections 2.6
 to 2.8. The first customer build is the base revision, so the final revision
 is kept as a patch set on the frozen base (section 12.6).
@@ -647,40 +647,55 @@ same amplitude gives in E (section 2.6). Because the weights sum to zero, D is
 exactly 0 for any constant pilot, and the antenna-2 figures of a cell without
 diversity are noise alone.
 
-12.3 Strongest path, diversity flag and antenna-2 Ec/Io
---------------------------------------------------------
+12.3 Diversity flag and antenna-2 Ec/Io
+---------------------------------------
 
-E2 is formed for every position of the window and kept for the strongest
-path, the detected position with the largest P(p) and the lowest position on
-a tie (section 2.8). Since detection rises with P(p), this is the position of
-the largest P(p) over the window whenever any path is detected. With
+E2 is formed for every position p of the window and added up over the
+detected positions (16 x P(p) > path_thr x N_P, section 2.8), the same paths
+over which Esum is taken. Positions of 128 and above in the last pass are
+dropped with their profile values and are never added. With npath detected
+paths,
 
-* P2 = min(65,535, E2 >> prf_shift) at the strongest path
+* E2sum = sum over the detected positions of E2 (27 bits)
 
-the diversity flag is set when a path is detected and
+the diversity flag is set when npath is at least 1 and
 
-* 16 x P2 > div_thr x N_P
+* 16,384 x E2sum > div_thr x npath x 3 P
 
 and the antenna-2 Ec/Io is
 
-* ecio2 = floor((LOG2Q(4 E2) - LOG2Q(3 P)) x 771 / 256), saturated to
+* ecio2 = floor((LOG2Q(4 E2sum) - LOG2Q(3 P)) x 771 / 256), saturated to
   -32,767 to 32,767, in 1/256 dB
 
-which is the verification formula of section 2.8 with E2 for E*. ecio2 is
-0x8000 when no path is detected, E2 is 0 or P is 0, and the flag is then 0.
+which is the verification formula of section 2.8 with E2sum for E*, so that
+ecio2 and the path Ec/Io both cover every detected path. ecio2 is 0x8000 when
+no path is detected, E2sum is 0 or P is 0, and the flag is then 0.
 
-The threshold div_thr is in sixteenths of N_P and resets to 24. Without
-antenna 2, D is a complex Gaussian sum whose variance is
-6 n+ n- sigma^2, with sigma^2 = P / 8 the noise of one symbol sum (one sample
-a chip of power P / 4,096, 256 chips and a code chip of power 2). The mean of
-E2 is then 1.5 / (n+ n-) of N_P's, that is 0.1875 N_P at n+ n- = 8 and
-0.167 N_P at 9, and E2 is exponential. At div_thr = 24 the threshold is
-1.5 N_P, 8 and 9 times that mean, so a cell without diversity is flagged with
-a probability of exp(-8) = 3.4 x 10^-4 (n+ = 2 or 4) or exp(-9) =
-1.2 x 10^-4 (n+ = 3) per path search. The same threshold is met by an
-antenna-2 pilot of Ec/Io = 10 log10(1.5 x 3 x 4 / 3,072) = -22.3 dB, so an
-antenna 2 at 10 dB below an antenna 1 of -12 dB or more is flagged with a
-margin of 0.3 dB or more, before noise.
+The threshold div_thr is in sixteenths of the noise floor 3 P / 1,024 (N_P
+before its shift) and resets to 24. Without antenna 2, D is a complex
+Gaussian sum whose variance is 6 n+ n- sigma^2, with sigma^2 = P / 8 the noise
+of one symbol sum (one sample a chip of power P / 4,096, 256 chips and a code
+chip of power 2). E2 of one position is then exponential with a mean of
+1.5 / (n+ n-) of 3 P / 1,024, which is 0.1875 of it at n+ n- = 8 and 0.167 at
+9. At div_thr = 24 the threshold for one path is 1.5 times the floor, 8 and
+9 times that mean, so a cell without diversity is flagged with a probability
+of exp(-8) = 3.4 x 10^-4 (n+ = 2 or 4) or exp(-9) = 1.2 x 10^-4 (n+ = 3) per
+path search. Over npath paths the sum of npath such noise terms is held to
+npath times the threshold, which flags less often than one path does. The
+compare works on P itself and not on the shifted N_P, whose truncation would
+raise the rate up to fourteen times at low input power.
+
+For one path the threshold is met by an antenna-2 pilot of
+Ec/Io = 10 log10(1.5 x 3 x 4 / 3,072) = -22.3 dB, so an antenna 2 at 10 dB
+below an antenna 1 of -12 dB or more is flagged with a margin of 0.3 dB or
+more, before noise. Over npath paths the flag point of antenna 2's total
+Ec/Io rises by 10 log10(npath), because the noise of every path is added.
+
+With diversity, the energy E of a position holds a cross term, since
+E = (6 abs(A1)^2 + 6 abs(A2)^2 + 2 (n+ - n-) Re(A1 conj(A2))) / 256. The
+profile and the path Ec/Io of a diversity cell therefore move by up to about
+1.8 dB with the relative carrier phase of the antennas when n+ differs from
+n-, and no antenna-1 figure follows from subtracting E2 from them.
 
 12.4 Registers and reports
 --------------------------
@@ -689,7 +704,9 @@ The final revision reads 1 in the revision field of BUILD, has div_thr in the
 VER register and sends an eight-word PATH report whose word 8 carries the flag,
 n+ and ecio2 (interface specification, sections 4 and 6.4). A receiver tells
 the formats apart by the payload length in the header (7 or 8) and by BUILD.
-Every other report is the same in both revisions.
+Every other report has the same format in both revisions, and the same content
+apart from register reads of BUILD and VER and the cycle stamps, which move by
+the added path-search cycles.
 
 12.5 Datapath and cycles
 ------------------------
@@ -699,9 +716,10 @@ the six signs, n+ and the weights at dispatch. Beside the energy chain, a
 second chain of 8 DESP_PER_GEN entries holds D for each despreader and turns
 with it once a symbol, the drained symbol sum being weighted by a shift and add
 at the chain's head. At the last symbol of a pass each position's D is squared
-and scaled to E2 in a pipeline beside the profile write, and a tracker keeps
-P(p), the position and E2 of the strongest position so far. The metrics unit
-forms the flag and ecio2 with its logarithm after the base figures.
+and scaled to E2 in a pipeline beside the profile write, and E2 is added to
+E2sum when the position is detected, by the rule of section 2.8 with the
+capture power and path_thr of the dwell. The metrics unit forms the flag and
+ecio2 with its logarithm after the base figures.
 
 The antenna-2 work runs beside the drain and adds only the second logarithm
 to the metrics sequence, so a path search takes a few tens of cycles more and
