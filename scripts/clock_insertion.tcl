@@ -82,6 +82,15 @@ dict for {clock entries} $by_clock {
     $verdict $corner $mode $clock [llength $sorted] $earliest $latest [expr {$latest - $earliest}] $sram_range $limit $late_pin]
   puts $line
   puts $report $line
+
+  # earliest, latest and mean of each kind of sink, for the integration notes
+  foreach kind {flop sram} {
+    set times [lmap entry [lsearch -all -inline -index 1 $sorted $kind] { lindex $entry 0 }]
+    if {![llength $times]} continue
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $report [format "SINKS %-13s %-6s %-8s %-5s %6d  earliest %6.3f  latest %6.3f  mean %6.3f" \
+      $corner $mode $clock $kind [llength $times] [lindex $times 0] [lindex $times end] $mean]
+  }
 }
 
 if {$sram_count != 9} {
