@@ -120,8 +120,46 @@ the testbench's plusargs (``+test=NAME``).
      - High
      - Six whole symbols from the cell's first symbol boundary in the buffer
      - Runs window, frame_edge (first boundary 250 to 255 chips in)
+   * - 20
+     - Antenna-2 figures from the strongest path alone read 4.8 dB low for three equal paths, where the path Ec/Io sums every detected path
+     - Medium
+     - E2 is added up over the detected paths (E2sum), and the flag threshold scales with their number (plan section 12.3)
+     - Final revision's runs diversity and workload (cells with several paths)
+   * - 21
+     - The flag compare on the shifted noise floor N_P raises the false-alarm rate up to fourteen times at low input power (N_P of 1 for 2.0)
+     - Low
+     - The flag compares 16,384 x E2sum with div_thr x npath x 3 P exactly
+     - Final revision's run diversity (threshold at equality and one below); model tests
+   * - 22
+     - The profile and path Ec/Io of a diversity cell carry a cross term of the two antennas, so they move with the carrier phase
+     - Low
+     - Stated in plan section 12.3; no antenna-1 figure is derived from them
+     - Final revision's run diversity (four relative phases)
+   * - 23
+     - A strongest-position tracker would take positions of 128 and above and depend on the drain order
+     - Low
+     - The sum over detected paths has no tracker, and positions of 128 and above never count
+     - Final revision's model tests; runs window and diversity
+   * - 24
+     - The added path-search cycles were not given as a number
+     - Low
+     - One cycle to the completion stamp at DESP_PER_GEN 4 (6,565 to 6,566), given in plan section 12.5
+     - Final revision's run workload (FIGURE path_cycles)
+   * - 25
+     - Register reads of BUILD and VER and the cycle stamps differ between the revisions, against "every other report is the same"
+     - Low
+     - Wording corrected in plan section 12.4
+     - Final revision's run config (BUILD and VER read back)
+   * - 26
+     - A receiver cannot tell a PATH report cut by rst_n from a whole one followed by another packet
+     - Low
+     - No change: interface section 1.3 requires the receiver to drop a report that rst_n cut, in both revisions
+     - Final revision's run reset_core (a PATH report cut after its header)
 
-Findings 15 to 19 came from the second review. Each covering run is listed in
+Findings 15 to 19 came from the second review, and findings 20 to 26 from the
+review of the final revision's specification (plan section 12), which a
+reviewer with only the requirements and the changed specification worked
+through with concrete cases. Each covering run is listed in
 the testbench and in the run records, and a row stays open until its run
 passes.
 

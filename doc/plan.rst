@@ -721,10 +721,49 @@ E2sum when the position is detected, by the rule of section 2.8 with the
 capture power and path_thr of the dwell. The metrics unit forms the flag and
 ecio2 with its logarithm after the base figures.
 
-The antenna-2 work runs beside the drain and adds only the second logarithm
-to the metrics sequence, so a path search takes a few tens of cycles more and
-a group hypothesis none. The limits still hold: at most 2,300 cycles per group
-hypothesis and at most 4,500 x 8 / DESP_PER_GEN cycles per path search.
+The pipeline below counts from the cycle T in which a despreader's symbol sum
+leaves the hold chain.
+
+===== ================================================================
+Cycle Registers and contents
+===== ================================================================
+T+1   abs(w_t) x S_t by shift and add (16 bits a part)
+T+2   D chain head, D = D +- term (18 bits a part); the chain has its own
+      clock gate and turns only in path searches
+T+3   magnitudes of D (17 bits)
+T+4   six partial products of the two squares, split at bit 8
+T+5   their sums, beside the profile value and the detection compare
+T+6   abs(D)^2 (35 bits)
+T+7   abs(D)^2 x K by shift and add, E2 taken from it
+T+8   E2sum (27 bits), added when the position is detected
+===== ================================================================
+
+The metrics unit forms div_thr x 3 P by shift and add while it thresholds the
+profile, multiplies it by npath on its shared multiplier while the square root
+runs, and passes E2sum through its logarithm as a third input. A verification
+dwell is unchanged (1,615 cycles per group hypothesis in the workload run), and
+a path search takes one cycle more to its completion stamp (6,565 to 6,566 at
+DESP_PER_GEN 4, or 3,283 against the limit of 4,500 scaled to eight
+despreaders). The report unit's FIFO grows from 16 to 18 words, so that a
+dwell can reserve the nine words of a PATH report.
+
+A trial synthesis of the patched RTL, with the base's settings, counted the
+added logic below against the base's 46,664 cells and 635,940 um2. The D
+chain (2 x 18 bits for each of the 32 despreaders) is 1,152 of the 1,553 flops
+that the energy unit adds.
+
+==================== ============ ============ ==============
+Unit                 Cells added  Flops added  Area (um2)
+==================== ============ ============ ==============
+srch_energy          3,626        1,553        47,250
+srch_metrics         505          56           3,331
+srch_rpt_tx          239          68           2,779
+srch_cfg_rx          50           24           877
+srch_sched           6            16           349
+Top level            115          0            1,046
+Other units          -77          0            27
+Total                4,464 (9.6%) 1,717        55,658 (8.8%)
+==================== ============ ============ ==============
 
 12.6 Implementation as an ECO
 -----------------------------
