@@ -19,18 +19,18 @@ from tables import FRAME_SAMPLES, SLOT_SAMPLES
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 
-LINES_PER_CLK = CLK / SMP
 GAP_AFTER_RESET = 30
-TAIL_LINES = 40
 CAPTURE_START = 200
+HOLDING_VERIFIES = 6
+SEARCH_SMP = 112.0
 
 
-def lines(clk_cycles):
-    return int(math.ceil(clk_cycles * LINES_PER_CLK))
+def lines(clk_cycles, smp=SMP):
+    return int(math.ceil(clk_cycles * CLK / smp))
 
 
-def clk_cycles(line_count):
-    return int(line_count / LINES_PER_CLK)
+def clk_cycles(line_count, smp=SMP):
+    return int(line_count * smp / CLK)
 
 
 def next_sample(n, offset):
@@ -47,8 +47,9 @@ def header(opcode, length, tag):
 # --------------------------------------------------------------------------
 
 class Case:
-    def __init__(self, name, dpg, seed, title):
+    def __init__(self, name, dpg, seed, title, smp=SMP):
         self.name = name
+        self.smp = smp
         self.dpg = dpg
         self.title = title
         self.seed = seed
@@ -62,6 +63,8 @@ class Case:
         self.cells = []
         self.noise = 0.0
         self.segment_n = 0
+        self.tail_cycles = 0
+        self.segment_line = 0
 
     # sample stream
 
@@ -79,6 +82,7 @@ class Case:
         self.cells = cells
         self.noise = noise
         self.segment_n = 0
+        self.segment_line = self.line
 
     def samples(self, count):
         if count <= 0:
@@ -93,6 +97,17 @@ class Case:
 
     def samples_to(self, n):
         self.samples(n - self.segment_n)
+
+    def truncate(self, n):
+        """Ends the stream after sample n of the segment, keeping the noise before it."""
+        self.require(n <= self.segment_n, "truncated past the end of the stream")
+        line = self.segment_line
+        kept = 0
+        while kept < n:
+            kept += self.valid[line]
+            line += 1
+        del self.valid[line:], self.samples_i[line:], self.samples_q[line:]
+        self.segment_n = n
 
     def idle(self, count):
         self.valid += [0] * count
@@ -114,37 +129,37 @@ class Case:
         self.tag += 1
         return self.tag
 
-    def send(self, words, note="", gate=None):
+    def send(self, words, note="", gate=None, after=None):
         gate = self.line if gate is None else gate
-        self.packets.append(srch.Packet(gate, list(words), note))
+        self.packets.append(srch.Packet(gate, list(words), note, after))
         return words[0] & 0xFFFF
 
-    def write(self, address, values, note="WRITE"):
+    def write(self, address, values, note="WRITE", after=None):
         tag = self.next_tag()
-        return self.send([header(srch.OP_WRITE, 1 + len(values), tag), address] + list(values), note)
+        return self.send([header(srch.OP_WRITE, 1 + len(values), tag), address] + list(values), note, after=after)
 
-    def read(self, address, count, note="READ"):
+    def read(self, address, count, note="READ", after=None):
         tag = self.next_tag()
-        return self.send([header(srch.OP_READ, 1, tag), (count << 8) | address], note)
+        return self.send([header(srch.OP_READ, 1, tag), (count << 8) | address], note, after=after)
 
     def search_round(self, note="SEARCH"):
         return self.send([header(srch.OP_SEARCH, 0, self.next_tag())], note)
 
-    def abort(self, note="ABORT"):
-        return self.send([header(srch.OP_ABORT, 0, self.next_tag())], note)
+    def abort(self, note="ABORT", after=None):
+        return self.send([header(srch.OP_ABORT, 0, self.next_tag())], note, after=after)
 
     def capture(self, start, note="CAPTURE", gate=None):
         return self.send([header(srch.OP_CAPTURE, 1, self.next_tag()), start], note, gate)
 
-    def verify(self, group, timing, note="VERIFY"):
-        return self.send([header(srch.OP_VERIFY, 1, self.next_tag()), (group << 17) | timing], note)
+    def verify(self, group, timing, note="VERIFY", after=None):
+        return self.send([header(srch.OP_VERIFY, 1, self.next_tag()), (group << 17) | timing], note, after=after)
 
-    def path(self, code, slot, window, note="PATH"):
+    def path(self, code, slot, window, note="PATH", after=None):
         tag = self.next_tag()
-        return self.send([header(srch.OP_PATH, 2, tag), (slot << 16) | code, window], note)
+        return self.send([header(srch.OP_PATH, 2, tag), (slot << 16) | code, window], note, after=after)
 
-    def profile(self, slot, note="PROFILE"):
-        return self.send([header(srch.OP_PROFILE, 1, self.next_tag()), slot], note)
+    def profile(self, slot, note="PROFILE", after=None):
+        return self.send([header(srch.OP_PROFILE, 1, self.next_tag()), slot], note, after=after)
 
     def event(self, code, length, phase=0):
         self.events.append(srch.Event(self.line, code, length, phase))
@@ -162,27 +177,59 @@ class Case:
                 np.array(self.samples_q, dtype=np.int64))
 
     def run(self):
-        self.merged, self.runs = srch.expected_reports(self.arrays(), self.packets, self.events, self.dpg)
+        self.merged, self.runs = srch.expected_reports(self.arrays(), self.packets, self.events, self.dpg, self.smp)
         return self.merged
 
     def finish(self):
-        """Runs the model and extends the stream past the last report."""
+        """Runs the model and measures the late corner's work past the last sample.
+
+        The stream ends where the builder left it, because dwells and reports
+        need no samples. The bench waits the measured time for them.
+        """
         self.run()
+        for model, _ in self.runs:
+            r = model.round
+            self.require(r is None or r.state not in ("wait1", "step1", "wait2", "step2"),
+                         "%s corner: the round still waits for samples at the end" % model.corner.name)
+            self.require(model.capture_pending is None and model.capture_running is None,
+                         "%s corner: a capture still waits for samples at the end" % model.corner.name)
         late = self.runs[1][0]
         last = max([r.end for r in late.reports if r.end is not None] + [late.now])
-        needed = int(math.ceil((last - srch.FIRST_EDGE) / SMP)) + TAIL_LINES
-        if needed > self.line:
-            self.samples(needed - self.line)
-            self.run()
+        self.tail_cycles = max(0, int(math.ceil((last - late.edge(self.line - 1)) / CLK)))
         return self.merged
 
     def ready_lines(self, kind, tag):
         """Line at which each corner has the first report of a type and tag ready."""
         found = []
-        for corner in srch.corners(self.dpg):
-            model = srch.Srch(self.arrays(), self.packets, self.events, self.dpg, corner)
+        for corner in srch.corners(self.dpg, self.smp):
+            model = srch.Srch(self.arrays(), self.packets, self.events, self.dpg, corner, self.smp)
             report = next(r for r in model.run() if r.kind == kind and r.tag == tag)
-            found.append((report.ready - srch.FIRST_EDGE) / SMP)
+            found.append((report.ready - srch.FIRST_EDGE) / self.smp)
+        return found
+
+    def expected_index(self, header, occurrence):
+        """Index in expected.hex of a required report, by header and occurrence."""
+        seen = 0
+        for index, (report, required) in enumerate(self.merged):
+            if report.header == header:
+                if seen == occurrence:
+                    self.require(required, "a packet waits for an optional report")
+                    return index
+                seen += 1
+        raise srch.ModelError("%s: no report %08x number %d to wait for" % (self.name, header, occurrence))
+
+    def round_results(self, tag, runs=None):
+        """Per corner, the round's jobs that completed, in order of completion."""
+        if runs is None:
+            runs = [srch.Srch(self.arrays(), self.packets, self.events, self.dpg, corner, self.smp)
+                    for corner in srch.corners(self.dpg, self.smp)]
+            for model in runs:
+                model.run()
+        found = []
+        for model in runs:
+            jobs = [r.job for r in model.reports if r.job is not None and r.job.round is not None
+                    and r.job.tag == tag]
+            found.append(sorted(jobs, key=lambda job: job.finished))
         return found
 
     def results(self, kind):
@@ -201,9 +248,12 @@ class Case:
                         for v, i, q in zip(self.valid, self.samples_i, self.samples_q)]
         packet_lines = []
         for packet in self.packets:
+            gate = packet.gate
+            if packet.after is not None:
+                gate = self.expected_index(*packet.after) | (1 << 23)
             for k, word in enumerate(packet.words):
                 last = 1 if k == len(packet.words) - 1 else 0
-                packet_lines.append("%016x" % ((packet.gate << 40) | (last << 32) | word))
+                packet_lines.append("%016x" % ((gate << 40) | (last << 32) | word))
         expected_lines = []
         for report, required in self.merged:
             words = report.words
@@ -215,7 +265,8 @@ class Case:
                 expected_lines.append("%010x" % ((flags << 32) | value))
         event_lines = ["%016x" % ((e.index << 40) | (e.code << 32) | ((e.phase & 0xFF) << 24) | e.length)
                        for e in self.events]
-        params = [len(sample_lines), len(packet_lines), len(expected_lines), len(event_lines), self.dpg, 0, 0, 0]
+        params = [len(sample_lines), len(packet_lines), len(expected_lines), len(event_lines), self.dpg,
+                  self.tail_cycles, int(round(self.smp * 1000)), 0]
         for name, content in (("params.hex", ["%08x" % p for p in params]), ("samples.hex", sample_lines),
                               ("packets.hex", packet_lines), ("expected.hex", expected_lines),
                               ("events.hex", event_lines)):
@@ -225,10 +276,10 @@ class Case:
         for run, _ in self.runs:
             print("  %s corner" % run.corner.name)
             for time, text in run.trace:
-                print("  %10.1f  %s" % ((time - srch.FIRST_EDGE) / SMP, text))
+                print("  %10.1f  %s" % ((time - srch.FIRST_EDGE) / self.smp, text))
         print("  reports")
         for report, required in self.merged:
-            print("  %10.1f  %02x tag %d %s %s" % (((report.start or report.ready) - srch.FIRST_EDGE) / SMP,
+            print("  %10.1f  %02x tag %d %s %s" % (((report.start or report.ready) - srch.FIRST_EDGE) / self.smp,
                                                 report.kind, report.tag, report.status if required else "optional",
                                                 report.note.strip()))
 
@@ -243,8 +294,17 @@ class Case:
         }
 
 
-def late_dwell_lines(dpg, kind):
-    return lines(2300 if kind == "verify" else 4500 * 8 // dpg)
+REPORT_LENGTH = {srch.RPT_VERIFY: 7, srch.RPT_PATH: 7, srch.RPT_CAPTURE: 2, srch.RPT_STEP1: 8, srch.RPT_STEP2: 16,
+                 srch.RPT_DONE: 1, srch.RPT_STATUS: 1, srch.RPT_ERROR: 1, srch.RPT_PROFILE: 65}
+
+
+def report(kind, tag, occurrence=0):
+    """A report to wait for: its header and its place among reports with that header."""
+    return (kind << 24) | (REPORT_LENGTH[kind] << 16) | tag, occurrence
+
+
+def late_dwell_lines(dpg, kind, smp=SMP):
+    return lines(2300 if kind == "verify" else 4500 * 8 // dpg, smp)
 
 
 # --------------------------------------------------------------------------
@@ -267,14 +327,16 @@ def workload(dpg):
     case.samples_to(CAPTURE_START + 200)
 
     # Jobs queued during the capture
+    path_tags = []
     for slot, cell in enumerate(cells):
         case.verify(cell.group, cell.timing)
-        case.path(cell.code, slot, (cell.timing - 32) % FRAME_SAMPLES)
+        path_tags.append(case.path(cell.code, slot, (cell.timing - 32) % FRAME_SAMPLES))
     done = CAPTURE_START + search.CAPTURE_SIZE
     busy = 4 * late_dwell_lines(dpg, "verify") + 4 * late_dwell_lines(dpg, "path")
     case.samples_to(done + busy + 60)
-    for slot in range(4):
-        case.profile(slot)
+    case.truncate(done + 20)
+    for slot, tag in enumerate(path_tags):
+        case.profile(slot, after=report(srch.RPT_PATH, tag))
     case.finish()
 
     verified = case.results(srch.RPT_VERIFY)
@@ -284,8 +346,8 @@ def workload(dpg):
     return case
 
 
-def search_case(dpg):
-    case = Case("search", dpg, 12, "Round aborted while it verifies, then a whole round")
+def search_case(dpg, slot_window=True):
+    case = Case("search", dpg, 12, "Round aborted while it verifies, then a whole round", SEARCH_SMP)
     strong = dl.Cell(221, 30718, [dl.Path(0, 1.0), dl.Path(4, 0.8, 1.1), dl.Path(11, 0.6, 2.5),
                                   dl.Path(23, 0.5, 4.0)], cpich=0.6, psc=1.0, ssc=1.0, data=0.4, data_seed=31)
     cells = [
@@ -302,7 +364,7 @@ def search_case(dpg):
 
     # First round: step 1 at n = 510, step 2 and its capture from n = 10,240
     first_step2_end = 10240 + SLOT_SAMPLES * 14 + 2 * 2559 + 511
-    case.samples_to(first_step2_end + lines(120000) + 100)
+    case.samples_to(first_step2_end + lines(120000, case.smp) + 100)
     decoded_early, decoded_late = case.ready_lines(srch.RPT_STEP2, aborted_tag)
 
     # A capture across the decode of both corners holds the first dwell until
@@ -325,19 +387,35 @@ def search_case(dpg):
     step1 = next_sample(case.line + 2, 510)
     step2 = next_sample(step1 + SLOT_SAMPLES, 0)
     step2_end = step2 + SLOT_SAMPLES * 14 + 2 * 2559 + 511
-    decoded = step2_end + lines(120000) + 150
+    decoded = step2_end + lines(120000, case.smp) + 150
 
     # Report link low from before the dwell's result until the next round has
     # decoded, so that the aborted round's report waits with the next round's
     # step reports
     case.samples_to(capture_end + 80)
-    case.event(5, clk_cycles(decoded - case.line))
+    case.event(5, clk_cycles(decoded - case.line, case.smp))
 
     # The tail is sized for four despreaders per generator, the slowest path
     # search, because the noise of a chunk depends on its length and the
     # second round must see the same samples at every DESP_PER_GEN.
-    dwells = 8 * late_dwell_lines(4, "verify") + len(cells) * late_dwell_lines(4, "path")
+    dwells = 8 * late_dwell_lines(4, "verify", case.smp) + len(cells) * late_dwell_lines(4, "path", case.smp)
     case.samples_to(decoded + dwells + 100)
+    case.truncate(step2_end + 20)
+
+    # Queue held full from after the second verified result, then SLOT written.
+    # The packets are gated back into the stream, which keeps the second
+    # round's samples as they were.
+    slot_tag = None
+    if slot_window:
+        second = [results[1].finished for results in case.round_results(search_tag)]
+        gate = int((max(second) - srch.FIRST_EDGE) / case.smp) + 20
+        for _ in range(HOLDING_VERIFIES):
+            case.send([header(srch.OP_VERIFY, 1, case.next_tag()), (strong.group << 17) | strong.timing],
+                      "VERIFY that holds the queue full", gate)
+        slot_tag = case.send([header(srch.OP_WRITE, 2, case.next_tag()), srch.REG_SLOT, 9],
+                             "WRITE of SLOT before the held path searches enter", gate)
+        case.read(srch.REG_SLOT, 1, "READ of SLOT after the round",
+                  after=report(srch.RPT_DONE, search_tag))
     case.finish()
 
     done = case.results(srch.RPT_DONE)
@@ -354,6 +432,17 @@ def search_case(dpg):
         step2_report = next(r for r in reports if r.tag == search_tag and r.kind == srch.RPT_STEP2)
         case.require(held.end > step2_report.ready,
                      "%s corner: the aborted round's report leaves before the STEP2" % model.corner.name)
+    if slot_tag is not None:
+        for model, _ in case.runs:
+            written = next(t for t, tag in model.writes if tag == slot_tag)
+            results = case.round_results(search_tag, [model])[0]
+            verified = [job for job in results if job.kind == "verify" and job.result["verified"]]
+            paths = [job for job in results if job.kind == "path"]
+            case.require(all(job.finished < written for job in verified),
+                         "%s corner: a verified result after the WRITE of SLOT" % model.corner.name)
+            if model.corner.name == "late":
+                case.require(paths[-1].entered > written, "late corner: every path search entered before "
+                             "the WRITE of SLOT")
     return case
 
 
@@ -369,17 +458,19 @@ def window(dpg):
     case.samples_to(CAPTURE_START + 200)
 
     # Comb cell, one path every 8 positions, window shifted by 0 to 7
-    slot = 0
+    path_tags = []
     for shift in range(8):
-        case.path(comb.code, slot, (comb.timing - shift) % FRAME_SAMPLES)
-        slot += 1
+        path_tags.append(case.path(comb.code, len(path_tags), (comb.timing - shift) % FRAME_SAMPLES))
     for position in (0, 63, 64, 127):
-        case.path(single.code, slot, (single.timing - position) % FRAME_SAMPLES)
-        slot += 1
+        path_tags.append(case.path(single.code, len(path_tags), (single.timing - position) % FRAME_SAMPLES))
     done = CAPTURE_START + search.CAPTURE_SIZE
     case.samples_to(done + 12 * late_dwell_lines(dpg, "path") + 60)
-    for s in range(slot):
-        case.profile(s)
+    case.truncate(done + 20)
+
+    # Each profile is read back once its PATH report has arrived, while the
+    # later path searches still write theirs.
+    for slot, tag in enumerate(path_tags):
+        case.profile(slot, after=report(srch.RPT_PATH, tag))
     case.finish()
 
     paths = case.results(srch.RPT_PATH)
@@ -422,6 +513,7 @@ def frame_edge(dpg):
         case.path(cell.code, slot, start)
     done = B + search.CAPTURE_SIZE
     case.samples_to(done + 7 * late_dwell_lines(dpg, "verify") + 5 * late_dwell_lines(dpg, "path") + 60)
+    case.truncate(done + 20)
     case.finish()
 
     verified = case.results(srch.RPT_VERIFY)
@@ -552,6 +644,7 @@ def reset_smp(dpg):
     case.path(cells[1].code, 4, (cells[1].timing - 32) % FRAME_SAMPLES)
     done = CAPTURE_START + search.CAPTURE_SIZE
     case.samples_to(done + late_dwell_lines(dpg, "verify") + late_dwell_lines(dpg, "path") + 40)
+    case.truncate(done + 20)
     case.finish()
 
     statuses = [r for r, required in case.merged if r.kind == srch.RPT_STATUS and required]
@@ -586,6 +679,7 @@ def reset_both(dpg):
     case.path(cells[1].code, 0, (cells[1].timing - 32) % FRAME_SAMPLES)
     done = CAPTURE_START + search.CAPTURE_SIZE
     case.samples_to(done + late_dwell_lines(dpg, "verify") + late_dwell_lines(dpg, "path") + 40)
+    case.truncate(done + 20)
     case.finish()
 
     statuses = [r for r, required in case.merged if r.kind == srch.RPT_STATUS and required]
@@ -618,11 +712,15 @@ def backpressure(dpg):
         else:
             case.verify(cell.group, cell.timing)
 
-    # m_axis_tready low for 50,000 cycles from before the capture completes
-    case.samples_to(2500)
-    case.event(5, 50000)
+    # m_axis_tready low from before the capture completes until the PROFILE
+    # and both READ packets wait behind it
+    stall_start = 4000
     done = CAPTURE_START + search.CAPTURE_SIZE
-    case.samples_to(done + late_dwell_lines(dpg, "path") + 40)
+    waiting = done + late_dwell_lines(dpg, "path") + 40
+    release = waiting + 200
+    case.samples_to(stall_start)
+    case.event(5, clk_cycles(release - stall_start))
+    case.samples_to(waiting)
     case.profile(0, "PROFILE waiting for the link")
     case.read(srch.REG_PSC, 4, "READ waiting for the link")
     case.read(srch.REG_STATUS, 1, "READ held on s_axis")
@@ -631,9 +729,7 @@ def backpressure(dpg):
             case.path(cell.code, k, (cell.timing - 32) % FRAME_SAMPLES)
         else:
             case.verify(cell.group, cell.timing)
-    release = 2500 + lines(50000)
-    remaining = sum(late_dwell_lines(dpg, kind) for kind, _, _ in jobs)
-    case.samples_to(release + remaining + 60)
+    case.samples_to(release + 10)
     case.finish()
 
     dwell = [r for r, required in case.merged if r.kind in (srch.RPT_VERIFY, srch.RPT_PATH) and required]
@@ -689,11 +785,9 @@ def config(dpg):
     case.write(srch.REG_VER, [0x20])
     case.send([header(srch.OP_SEARCH, 0, case.next_tag())], "code 6, SEARCH during the round")
     case.read(srch.REG_PSC, 5, "READ during step 1")
-    case.samples_to(5630 + lines(5200) + 60)
-    case.abort("ABORT after STEP1")
-    case.samples(40)
+    case.abort("ABORT after STEP1", after=report(srch.RPT_STEP1, round_tag))
     case.read(srch.REG_STATUS, 1, "READ after ABORT")
-    case.samples(20)
+    case.samples_to(5630 + lines(5200) + 120)
 
     # Second round, with psc_shift 15 from the write during step 1. Its step 1
     # energies are zero away from the two cells, so that the first peak
@@ -701,8 +795,8 @@ def config(dpg):
     quiet_tag = case.search_round("SEARCH with a quiet step 1")
     quiet_start = 2 * SLOT_SAMPLES + 510
     case.samples_to(quiet_start + SLOT_SAMPLES + lines(5200) + 60)
-    case.abort("ABORT after the second STEP1")
-    case.samples(40)
+    case.truncate(quiet_start + SLOT_SAMPLES + 20)
+    case.abort("ABORT after the second STEP1", after=report(srch.RPT_STEP1, quiet_tag))
     case.finish()
 
     errors = [r.payload[0] & 0xFF for r, _ in case.merged if r.kind == srch.RPT_ERROR]
@@ -725,7 +819,7 @@ def gaps(dpg):
     case.idle(5)
     case.write(srch.REG_PSC, [0x00100102], "WRITE of two PSC slots with psc_shift 1")
     case.samples(385)
-    case.search_round()
+    round_tag = case.search_round()
 
     # Two step 1 slots that saturate, and a capture at the same time, all with gaps
     case.gappy_samples(600, rng)
@@ -738,8 +832,8 @@ def gaps(dpg):
     case.gappy_samples(1300 + search.CAPTURE_SIZE - case.n, rng)
     case.event(4, 3)
     case.gappy_samples(510 + 2 * SLOT_SAMPLES + lines(5200) + 60 - case.n, rng)
-    case.abort("ABORT after STEP1 and the dwells")
-    case.samples(40)
+    case.truncate(510 + 2 * SLOT_SAMPLES + 20)
+    case.abort("ABORT after STEP1 and the dwells", after=report(srch.RPT_STEP1, round_tag))
     case.finish()
 
     step1 = [r for r, _ in case.merged if r.kind == srch.RPT_STEP1]
@@ -820,11 +914,16 @@ The cases cover the following.
   strong cell with four paths and three weaker cells, one of them 40 chips
   from the strong one. The report link is held low from before the aborted
   dwell's result until the second round has decoded, and step 2 of the second
-  round runs through the time-base wrap at 76,800.
+  round runs through the time-base wrap at 76,800. The samples come at
+  112 ns, within the 9 MHz that srch takes, and the stream ends with step 2
+  of the second round. Six VERIFY packets then hold the job queue full across
+  the round's last verified results, and SLOT is written before their path
+  searches enter the queue (``--no-slot-window`` leaves them out).
 * window: one cell with a path at every eighth position, searched with the
   window moved by 0 to 7 half-chips, so that every position holds a detected
   path in some job, and a single-path cell at positions 0, 63, 64 and 127.
-  Every profile is read back.
+  Every profile is read back as soon as its PATH report has arrived, while
+  the later path searches still write theirs.
 * frame_edge: cells whose frame starts inside a verification dwell and inside
   a path search, timings of 76,796, 2 and 10,239, and windows that end at or
   run through the wrap.
@@ -837,12 +936,14 @@ The cases cover the following.
   capture with dwells on the new time base.
 * reset_both: rst_n and smp_rst_n alone at clk phases 0 to 9 after a sample
   edge, both together, then a capture with dwells.
-* backpressure: m_axis_tready low for 50,000 cycles while ten dwells, a
-  PROFILE and two READ packets wait. Every report must arrive after it.
+* backpressure: m_axis_tready low from before the capture completes until a
+  PROFILE and two READ packets wait behind the dwell reports. Every report
+  must arrive after it.
 * config: every error code, packets that are too long, register writes and
-  read back, a SEARCH, writes and a second SEARCH during step 1, and ABORT,
-  then a round with the PSC register written during step 1 (psc_shift 15),
-  whose step 1 is zero away from the two cells' peaks.
+  read back, a SEARCH, writes and a second SEARCH during step 1, and ABORT
+  once STEP1 has arrived, then a round with the PSC register written during
+  step 1 (psc_shift 15), whose step 1 is zero away from the two cells'
+  peaks.
 * gaps: runs of smp_valid low and smp_clk stops during a step 1 of two slots
   whose peaks saturate, and during a capture that overlaps it.
 
@@ -856,9 +957,11 @@ listed below.
 File         Line content
 ============ =========================================================================
 params.hex   Eight 32-bit words: lines of samples.hex, packets.hex, expected.hex and
-             events.hex, DESP_PER_GEN, then three zero words
+             events.hex, DESP_PER_GEN, clk cycles of work after the last sample,
+             smp_clk period in ps, then a zero word
 samples.hex  One smp_clk cycle: bit 8 smp_valid, bits 7:4 smp_i, bits 3:0 smp_q
-packets.hex  One s_axis word: bits 63:40 gate G, bit 32 tlast, bits 31:0 tdata
+packets.hex  One s_axis word: bit 63 G names a report, bits 62:40 gate G, bit 32
+             tlast, bits 31:0 tdata
 expected.hex One m_axis word: bits 31:0 tdata, bit 32 tlast, bit 33 not compared,
              bit 34 optional packet
 events.hex   One event: bits 63:40 smp_clk index, bits 39:32 code, bits 31:24 phase
@@ -871,11 +974,14 @@ An events.hex with no events is an empty file.
 -----------------------
 
 Line L of samples.hex is driven on smp_clk cycle L, the first edge coming
-1 us after rst_n is released. smp_clk runs at 130.208 ns and clk at
-13.333 ns. A packet may start once G smp_clk cycles have been driven and the
-previous packet has been sent, and all words of one packet carry the same G.
-A packet that rst_n cuts is sent again from its header once the reset has
-been released.
+1 us after rst_n is released. smp_clk runs at the period in params.hex
+(130.208 ns unless a case states another) and clk at 13.333 ns. smp_clk keeps
+running with smp_valid low after the last line. A packet may start once the
+previous packet has been sent and its gate is open, and all words of one
+packet carry the same gate. A gate G opens once G smp_clk cycles have been
+driven, or, with bit 63 set, once expected packet G (counted from 0) has been
+received. A packet that rst_n cuts is sent again from its header once the
+reset has been released.
 
 2.2 Expected reports
 --------------------
@@ -922,8 +1028,10 @@ differ in the bench and FIFO latencies, the dwell, pick and decoder times
 report FIFO and the configuration response queue. A case is written only if
 both corners give the same reports, so that no compared outcome rests on a
 cycle count. A report that a reset may cut at either corner is marked
-optional. Each case then runs at least 40 smp_clk cycles past the last report
-of the late corner.
+optional. The stream ends once no sample is needed, because dwells and
+reports need none. The testbench then waits for the remaining reports for the
+late corner's time past the last sample plus 50,000 clk cycles, and for
+10,000 clk cycles after the last of them.
 
 The model decides the points that the interface specification leaves open as
 follows.
@@ -944,7 +1052,8 @@ follows.
 * psc_slots, psc_shift and psc_excl are latched at the first sample of step
   1, and ssc_frames and ssc_shift at the first sample of step 2. ver_thr,
   prf_shift and path_thr are latched when a dwell is dispatched, and ps_pre,
-  auto_path and SLOT when the round queues a path search.
+  auto_path and SLOT at the verification result that queues a path search,
+  however long that path search then waits for a queue entry.
 * A profile slot counts as unwritten again after rst_n.
 """
 
@@ -954,12 +1063,17 @@ def main():
     parser.add_argument("--desp-per-gen", type=int, default=4)
     parser.add_argument("--out", type=pathlib.Path, default=CASES)
     parser.add_argument("--trace", action="store_true", help="print the timeline of each case")
+    parser.add_argument("--no-slot-window", dest="slot_window", action="store_false",
+                        help="search case without SLOT written while its path searches wait for the queue")
     parser.add_argument("names", nargs="*", default=list(BUILDERS))
     args = parser.parse_args()
 
     built = []
     for name in args.names:
-        case = BUILDERS[name](args.desp_per_gen)
+        if name == "search":
+            case = search_case(args.desp_per_gen, args.slot_window)
+        else:
+            case = BUILDERS[name](args.desp_per_gen)
         case.save(args.out / name)
         print("%-13s %s" % (name, case.summary()))
         if args.trace:

@@ -68,6 +68,7 @@ class Packet:
     gate: int
     words: list                  # tdata words, tlast on the last one only
     note: str = ""
+    after: tuple = None          # (header, occurrence) of a report that must have left first
 
 
 @dataclasses.dataclass
@@ -98,11 +99,11 @@ class Corner:
     config_depth: int            # configuration responses that can wait
 
 
-def corners(desp_per_gen):
+def corners(desp_per_gen, smp=SMP):
     early = Corner("early", sample_latency=3, packet_latency=CLK, accept_latency=1, dispatch_latency=1,
                    pass_extra=0, verify_total=0, path_total=0, pick=2560, decode=115200, capture_latency=1,
                    report_latency=1, restart_latency=3, release_latency=2, fifo_depth=8, config_depth=2)
-    late = Corner("late", sample_latency=12, packet_latency=2 * SMP, accept_latency=3, dispatch_latency=8,
+    late = Corner("late", sample_latency=12, packet_latency=2 * smp, accept_latency=3, dispatch_latency=8,
                   pass_extra=8, verify_total=2300, path_total=4500 * 8 // desp_per_gen, pick=5200,
                   decode=120000, capture_latency=8, report_latency=4, restart_latency=6, release_latency=4,
                   fifo_depth=1, config_depth=1)
@@ -148,6 +149,8 @@ class Job:
     hypothesis: int = 0
     round: object = None
     result: dict = None
+    entered: float = None
+    finished: float = None
 
 
 class Round:
@@ -166,8 +169,9 @@ class Round:
 # --------------------------------------------------------------------------
 
 class Srch:
-    def __init__(self, samples, packets, events, desp_per_gen, corner):
+    def __init__(self, samples, packets, events, desp_per_gen, corner, smp=SMP):
         self.valid, self.samples_i, self.samples_q = samples
+        self.smp = smp
         self.packets = packets
         self.events = events
         self.dpg = desp_per_gen
@@ -188,6 +192,7 @@ class Srch:
         self.packet_state = None
         self.last_packet_done = 0.0
         self.next_line = 0
+        self.writes = []
         self.reset_core()
         self.schedule_events()
 
@@ -208,20 +213,20 @@ class Srch:
             if line in stops:
                 event = stops[line]
                 if event.code == 4:
-                    t += event.length * SMP
+                    t += event.length * self.smp
                 else:
                     assert_time = t + event.phase * CLK
                     release = assert_time + event.length * CLK
                     self.event6_times[line] = (assert_time, release)
                     t = release + 64 * CLK
             edges[line] = t
-            t += SMP
+            t += self.smp
         return edges
 
     def edge(self, line):
         if line < len(self.edges):
             return self.edges[line]
-        return self.edges[-1] + (line - len(self.edges) + 1) * SMP
+        return self.edges[-1] + (line - len(self.edges) + 1) * self.smp
 
     def push(self, time, kind, *args):
         self.sequence += 1
@@ -236,7 +241,7 @@ class Srch:
             if event.code == 1:
                 self.push(t, "rst_assert", t + event.length * CLK, False)
             elif event.code == 2:
-                self.push(t, "smp_rst_assert", t + event.length * SMP)
+                self.push(t, "smp_rst_assert", t + event.length * self.smp)
             elif event.code == 3:
                 self.push(t, "rst_assert", t + event.length * CLK, True)
             elif event.code == 5:
@@ -456,7 +461,9 @@ class Srch:
         r = self.round
         if r is None or not r.jobs_to_enter or self.queue_free() <= 0 or self.core_in_reset:
             return False
-        self.queue.append(r.jobs_to_enter.pop(0))
+        job = r.jobs_to_enter.pop(0)
+        job.entered = self.now
+        self.queue.append(job)
         return True
 
     def round_result(self, job):
@@ -506,6 +513,7 @@ class Srch:
         return True
 
     def on_result(self, job):
+        job.finished = self.now
         result = job.result
         from_round = 1 if job.round is not None else 0
         stamp_words = {5, 6}
@@ -572,6 +580,10 @@ class Srch:
                 return True
         return False
 
+    def find_report(self, header, occurrence):
+        found = [r for r in self.reports if r.header == header]
+        return found[occurrence] if occurrence < len(found) else None
+
     def on_sent(self, report):
         report.status = "sent"
         self.link = None
@@ -590,6 +602,11 @@ class Srch:
         state = self.packet_state
         if state is None:
             start = max(self.edge(packet.gate) + self.corner.packet_latency, self.last_packet_done + CLK)
+            if packet.after is not None:
+                report = self.find_report(*packet.after)
+                if report is None or report.status != "sent":
+                    return False
+                start = max(start, report.end + self.corner.packet_latency)
             self.packet_state = state = {"start": start, "header": None, "accepted": False}
             self.push(start, "wake")
         if state["accepted"]:
@@ -681,6 +698,7 @@ class Srch:
             address = payload[0] & 0xFF
             for offset, value in enumerate(payload[1:]):
                 self.write_register(address + offset, value)
+            self.writes.append((self.now, tag))
         elif opcode == OP_READ:
             address = payload[0] & 0xFF
             count = (payload[0] >> 8) & 0x1F
@@ -768,7 +786,7 @@ class Srch:
         self.generation += 1
         self.reset_core()
         self.core_in_reset = True
-        self.smp_reset_until = max(self.smp_reset_until or 0, release + 2 * SMP)
+        self.smp_reset_until = max(self.smp_reset_until or 0, release + 2 * self.smp)
         state = self.packet_state
         if state is not None and state["header"] is not None and not state["accepted"]:
             self.log("packet %d cut, restarted after the reset" % self.packet_index)
@@ -787,7 +805,7 @@ class Srch:
 
     def on_smp_rst_assert(self, release):
         self.log("smp_rst_n asserted")
-        self.smp_reset_until = max(self.smp_reset_until or 0, release + 2 * SMP)
+        self.smp_reset_until = max(self.smp_reset_until or 0, release + 2 * self.smp)
         self.epoch_i = []
         self.epoch_q = []
         self.push(self.now + self.corner.restart_latency * CLK, "restart")
@@ -811,7 +829,7 @@ def compared_key(report):
     return tuple(w if i not in report.not_compared else None for i, w in enumerate(report.words))
 
 
-def expected_reports(samples, packets, events, desp_per_gen):
+def expected_reports(samples, packets, events, desp_per_gen, smp=SMP):
     """Reports that the RTL must send, the same at both timing corners.
 
     Returns the early corner's reports in the order sent, each with its status
@@ -819,8 +837,8 @@ def expected_reports(samples, packets, events, desp_per_gen):
     the corners disagree on a required report.
     """
     runs = []
-    for corner in corners(desp_per_gen):
-        model = Srch(samples, packets, events, desp_per_gen, corner)
+    for corner in corners(desp_per_gen, smp):
+        model = Srch(samples, packets, events, desp_per_gen, corner, smp)
         runs.append((model, model.run()))
 
     by_header = []

@@ -210,3 +210,24 @@ def test_abort_lets_the_dwell_in_progress_report_and_queues_nothing_after_it():
     assert reports[0].payload[0] >> 30 == 0b11
     assert model.regs[srch.REG_SLOT] == 0
     assert model.round is None and not model.queue
+
+
+def test_slot_is_latched_at_the_verification_result():
+    # The queue is full, so the path search waits while the host writes SLOT.
+    model = srch.Srch(idle_samples(10), [], [], 8, srch.corners(8)[1])
+    round_ = srch.Round(7)
+    round_.state = "dwells"
+    round_.jobs_open = 1
+    model.round = round_
+    model.queue = [srch.Job("verify", 99) for _ in range(srch.QUEUE_SIZE)]
+    model.write_register(srch.REG_SLOT, 5)
+    result = srch.Job("verify", 7, hypothesis=2, round=round_, result={"verified": True, "timing": 1000, "code": 16})
+    model.round_result(result)
+    model.write_register(srch.REG_SLOT, 9)
+    assert not model.try_round_jobs()
+
+    model.queue.pop(0)
+    assert model.try_round_jobs()
+    path = model.queue[-1]
+    assert (path.kind, path.slot, path.window, path.hypothesis) == ("path", 5, 1000 - 32, 2)
+    assert model.regs[srch.REG_SLOT] == 9

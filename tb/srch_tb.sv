@@ -21,10 +21,10 @@ module srch_tb;
   localparam int  RX_WORDS       = 80;
   localparam int  ERROR_LIMIT    = 20;
 
-  localparam real SMP_PERIOD_NS  = 130.208;
+  localparam real SMP_NOMINAL_NS = 130.208;
   localparam real SMP_PHASE_NS   = 3.217;
   localparam int  SMP_DRIFT_PS   = 24;
-  localparam int  SETTLE_CYCLES  = 20000;
+  localparam int  SETTLE_CYCLES  = 10000;
   localparam int  FINISH_CYCLES  = 50000;
 
   localparam int  GROUP_LIMIT    = 2300;
@@ -134,13 +134,17 @@ module srch_tb;
   int expect_lines = 0;
   int event_count  = 0;
   int desp_per_gen = 0;
+  int tail_cycles  = 0;
+  int finish_limit = FINISH_CYCLES;
   int path_passes  = 0;
+  real smp_period  = SMP_NOMINAL_NS;
 
   // configuration packets
   int packet_count = 0;
   int packet_first [0:PACKET_LINES-1];
   int packet_last  [0:PACKET_LINES-1];
   int packet_gate  [0:PACKET_LINES-1];
+  bit packet_after [0:PACKET_LINES-1];
 
   // expected reports
   int          expect_count = 0;
@@ -158,6 +162,17 @@ module srch_tb;
     if (fd == 0)
       return 1'b0;
     $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  // packets that wait for a report
+  function automatic bit waits_valid();
+    for (int p = 0; p < packet_count; p++)
+      if (packet_after[p] && (packet_gate[p] >= expect_count || expect_optional[packet_gate[p]])) begin
+        fail($sformatf("packets.hex line %0d: waits for expected packet %0d, which is optional or absent",
+                       packet_first[p] + 1, packet_gate[p]));
+        return 1'b0;
+      end
     return 1'b1;
   endfunction
 
@@ -181,6 +196,10 @@ module srch_tb;
     expect_lines = params[2];
     event_count  = params[3];
     desp_per_gen = params[4];
+    tail_cycles  = params[5];
+    finish_limit = FINISH_CYCLES + tail_cycles;
+    if (params[6] != 0)
+      smp_period = params[6] / 1000.0;
     if (params[7] == 32'hFFFF_FFFF) begin
       fail({path, " holds fewer than 8 words"});
       return;
@@ -189,6 +208,11 @@ module srch_tb;
         || expect_lines > EXPECT_LINES - 1 || event_count > EVENT_LINES - 1) begin
       fail($sformatf("case sizes out of the bench's range: %0d %0d %0d %0d",
                      sample_count, packet_lines, expect_lines, event_count));
+      return;
+    end
+    // 9 MHz is the fastest sample rate, and the period walks 24 ps below the stated one.
+    if (smp_period < 111.2 || smp_period > 1000.0) begin
+      fail($sformatf("case smp_clk period %0.3f ns outside the sample rates that srch takes", smp_period));
       return;
     end
     if (desp_per_gen < 4 || desp_per_gen > 12) begin
@@ -264,7 +288,8 @@ module srch_tb;
     for (int line = 0; line < packet_lines; line++) begin
       if (line == 0 || packet_line[line - 1][32]) begin
         packet_first[packet_count] = line;
-        packet_gate[packet_count]  = int'(packet_line[line][63:40]);
+        packet_gate[packet_count]  = int'(packet_line[line][62:40]);
+        packet_after[packet_count] = packet_line[line][63];
       end
       if (packet_line[line][63:40] != packet_line[packet_first[packet_count]][63:40]) begin
         fail($sformatf("packets.hex line %0d: gate differs within a packet", line + 1));
@@ -308,6 +333,9 @@ module srch_tb;
       fail("expected.hex ends within a packet");
       return;
     end
+
+    if (!waits_valid())
+      return;
 
     $display("case %s: %0d samples, %0d packets, %0d expected reports (%0d required), %0d events, DESP_PER_GEN %0d",
              test_name, sample_count, packet_count, expect_count, expect_open, event_count, desp_per_gen);
@@ -391,8 +419,8 @@ module srch_tb;
   endtask
 
   task automatic sample_cycle();
-    #(SMP_PERIOD_NS / 2.0) smp_clk = 1'b1;
-    #(SMP_PERIOD_NS / 2.0) smp_clk = 1'b0;
+    #(smp_period / 2.0) smp_clk = 1'b1;
+    #(smp_period / 2.0) smp_clk = 1'b0;
   endtask
 
   // The period walks by one picosecond a cycle so that the smp_clk edges sweep every clk phase.
@@ -401,7 +429,7 @@ module srch_tb;
     int  step = 1;
     real half;
     forever begin
-      half = (SMP_PERIOD_NS + 0.001 * drift) / 2.0;
+      half = (smp_period + 0.001 * drift) / 2.0;
       #(half);
       if (smp_holds > 0) begin
         while (smp_holds > 0)
@@ -473,7 +501,7 @@ module srch_tb;
       EVENT_SAMPLE_RESET: begin
         #(phase * clk_period + 0.5);
         sample_reset(1'b1);
-        #(length * SMP_PERIOD_NS);
+        #(length * smp_period);
         sample_reset(1'b0);
       end
 
@@ -489,7 +517,7 @@ module srch_tb;
       // The hold lasts half a period longer than the stop, because the clock
       // then adds its own low half before the delayed edge.
       EVENT_CLOCK_STOP: begin
-        #((argument + 0.5) * SMP_PERIOD_NS);
+        #((argument + 0.5) * smp_period);
         smp_holds--;
       end
 
@@ -509,7 +537,7 @@ module srch_tb;
       EVENT_STOPPED_RESET: begin
         if (smp_clk)
           @(negedge smp_clk);
-        #(SMP_PERIOD_NS / 2.0 + phase * clk_period + 0.5);
+        #(smp_period / 2.0 + phase * clk_period + 0.5);
         core_reset(1'b1);
         #(length * clk_period);
         core_reset(1'b0);
@@ -552,6 +580,13 @@ module srch_tb;
   longint      accept_cycle [int];
   int          accept_epoch [int];
 
+  // A packet goes once its smp_clk line is driven or its expected report has arrived.
+  function automatic bit gate_open(int packet);
+    if (packet_after[packet])
+      return expect_taken[packet_gate[packet]];
+    return smp_edges >= packet_gate[packet];
+  endfunction
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axis_tvalid <= 1'b0;
@@ -580,7 +615,7 @@ module srch_tb;
       bubble_state = bubble_state ^ (bubble_state >> 17);
       bubble_state = bubble_state ^ (bubble_state << 5);
       if (packets_sent < packet_count
-          && (send_word > 0 || smp_edges >= packet_gate[packets_sent])
+          && (send_word > 0 || gate_open(packets_sent))
           && !(send_word > 0 && accepted && bubble_state[2:0] == 3'd0)) begin
         line = packet_first[packets_sent] + send_word;
         s_axis_tvalid <= 1'b1;
@@ -916,6 +951,7 @@ module srch_tb;
 
   real watchdog_ns;
   real line0_time;
+  bit  stimulus_started = 1'b0;
 
   initial begin
     bit ok;
@@ -950,13 +986,13 @@ module srch_tb;
       finish_run();
 
     // watchdog over the whole stimulus
-    watchdog_ns = 3000.0 + (sample_count + 100) * SMP_PERIOD_NS * 1.01
-                  + 1.1 * (FINISH_CYCLES + SETTLE_CYCLES) * clk_period;
+    watchdog_ns = 3000.0 + (sample_count + 100) * smp_period * 1.01
+                  + 1.1 * (finish_limit + SETTLE_CYCLES) * clk_period;
     for (int e = 0; e < event_count; e++)
       if (event_line[e][39:32] == EVENT_CLOCK_STOP)
-        watchdog_ns += (event_line[e][31:0] + 2) * SMP_PERIOD_NS;
+        watchdog_ns += (event_line[e][31:0] + 2) * smp_period;
       else if (event_line[e][39:32] == EVENT_STOPPED_RESET)
-        watchdog_ns += (event_line[e][23:0] + 80) * clk_period + 2.0 * SMP_PERIOD_NS;
+        watchdog_ns += (event_line[e][23:0] + 80) * clk_period + 2.0 * smp_period;
     fork
       begin
         #(watchdog_ns);
@@ -979,10 +1015,10 @@ module srch_tb;
     // smp_clk keeps running with smp_valid low up to line 0, because the
     // sample side leaves reset only after two edges of its own synchronizer
     line0_time = $realtime + 1000.0 + SMP_PHASE_NS;
-    while ($realtime + 1.5 * SMP_PERIOD_NS < line0_time)
+    while ($realtime + 1.5 * smp_period < line0_time)
       sample_cycle();
     drive_sample(0);
-    #(line0_time - $realtime - SMP_PERIOD_NS / 2.0);
+    #(line0_time - $realtime - smp_period / 2.0);
     samples_started = 1'b1;
     fork
       sample_clock();
@@ -994,9 +1030,17 @@ module srch_tb;
       join_none
     end
 
-    // Stimulus, then every required report. Waits are written as loops on
-    // events because Verilator evaluates a pending wait() at every time step
-    // and shares the locals of concurrent calls in it.
+    stimulus_started = 1'b1;
+  end
+
+  // Stimulus, then every required report. Waits are written as loops on
+  // events because Verilator evaluates a pending wait() at every time step
+  // and shares the locals of concurrent calls in it. The end of the run is a
+  // process of its own, which keeps each generated coroutine small enough
+  // for Verilator's function splitting.
+  initial begin
+    while (!stimulus_started)
+      @(stimulus_started);
     fork
       while (smp_edges < sample_count)
         @(smp_edges);
@@ -1009,9 +1053,9 @@ module srch_tb;
       while (error_count < ERROR_LIMIT)
         @(error_count);
       begin
-        #(FINISH_CYCLES * clk_period);
+        #(finish_limit * clk_period);
         fail($sformatf("timed out %0d cycles after the last sample: %0d of %0d packets sent, %0d of %0d events done, %s",
-                       FINISH_CYCLES, packets_sent, packet_count, events_done, event_count, first_missing()));
+                       finish_limit, packets_sent, packet_count, events_done, event_count, first_missing()));
       end
     join_any
     if (error_count == 0)
