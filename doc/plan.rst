@@ -259,7 +259,11 @@ The scheduler runs one search round at a time and one dwell at a time. A
 round's hypotheses are queued by decreasing M (equal values in candidate
 order), and the round queues a path search for each verified hypothesis, with
 W = (T' + d* - ps_pre) mod 76,800 and the profile slot from SLOT. Jobs
-dispatch from one queue of eight entries in order. A dwell is dispatched only
+dispatch from one queue of eight entries in order. VERIFY and PATH packets
+take a free queue entry ahead of the round, so they can hold the queue full
+for as long as the host sends them. The round's path searches therefore wait
+in a buffer of eight entries, one for each hypothesis, and take W, SLOT and
+auto_path with the verification result. A dwell is dispatched only
 when its report space is reserved in the report unit, so a blocked report link
 stalls dispatch and never loses a result. The bank takes the next code at most
 8 cycles after the last chip of a pass when a dwell with reserved space is

@@ -448,13 +448,13 @@ module srch_sched #(
   logic        round_report_seen;
   logic        auto_result;
   logic        auto_request;
-  logic [1:0]  auto_valid;
+  logic        auto_pending;
 
   assign round_busy    = (round_state != R_IDLE) | search_req;
   assign round_collect = (round_state == R_QUEUE) | (round_state == R_JOBS);
   assign scan_metric   = hyp_metric[20*scan_cand +: 20];
   assign scan_better   = ~scan_taken[scan_cand] & (~best_found | (scan_metric > best_metric));
-  assign hyp_push      = (round_state == R_QUEUE) & scan_push & ~auto_valid[0] & internal_push_ok;
+  assign hyp_push      = (round_state == R_QUEUE) & scan_push & ~auto_pending & internal_push_ok;
   assign auto_result   = res_valid & res_auto & round_collect;
   assign auto_request  = auto_result & ~res_kind & res_verified & auto_path;
 
@@ -602,7 +602,7 @@ module srch_sched #(
           end
 
           R_JOBS: begin
-            if ((auto_valid == 2'b00) & ~auto_request & ~internal_push & ~auto_result & ~round_report_seen
+            if (~auto_pending & ~auto_request & ~internal_push & ~auto_result & ~round_report_seen
                 & (round_results == round_jobs) & (round_reports == round_jobs)) begin
               owed_done   <= 1'b1;
               round_state <= R_DONE;
@@ -627,66 +627,56 @@ module srch_sched #(
   // Automatic path requests
   // ==========================================================================
 
-  logic [32:0] auto_slot0;
-  logic [32:0] auto_slot1;
-  logic [32:0] auto_new;
-  logic [17:0] window_diff;
-  logic [16:0] window_start;
+  // A round verifies at most eight hypotheses, so eight entries hold every
+  // request while host packets keep the job queue full. SLOT is taken with
+  // the result, as ps_pre and auto_path are.
+  localparam int AUTO_BITS = 37;
+
+  logic [8*AUTO_BITS-1:0] auto_flat;
+  logic [2:0]    auto_wr;
+  logic [2:0]    auto_rd;
+  logic [3:0]    auto_count;
+  logic [AUTO_BITS-1:0] auto_new;
+  logic [AUTO_BITS-1:0] auto_head;
+  logic [17:0]   window_diff;
+  logic [16:0]   window_start;
 
   // window start W = T' + d* - ps_pre, modulo the frame
   assign window_diff   = {1'b0, res_timing} - {10'd0, ps_pre};
   assign window_start  = window_diff[17] ? (window_diff[16:0] + FRAME_LEN) : window_diff[16:0];
-  assign auto_new      = {window_start, res_code, res_hyp};
-  assign auto_push     = auto_valid[0] & internal_push_ok;
+  assign auto_new      = {window_start, res_code, res_hyp, slot};
+  assign auto_head     = auto_flat[AUTO_BITS*auto_rd +: AUTO_BITS];
+  assign auto_pending  = (auto_count != 4'd0);
+  assign auto_push     = auto_pending & internal_push_ok;
   assign internal_push = auto_push | hyp_push;
-  assign slot_inc      = auto_push;
+  assign slot_inc      = auto_request & ~flush;
 
-  assign auto_entry = {1'b1, round_tag, 1'b1, auto_slot0[2:0], auto_slot0[15:3], auto_slot0[32:16], slot};
+  assign auto_entry = {1'b1, round_tag, 1'b1, auto_head[6:4], auto_head[19:7], auto_head[36:20], auto_head[3:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      auto_valid <= '0;
+      auto_wr    <= '0;
+      auto_rd    <= '0;
+      auto_count <= '0;
     end else if (flush | ~round_collect) begin
-      auto_valid <= '0;
+      auto_wr    <= '0;
+      auto_rd    <= '0;
+      auto_count <= '0;
     end else begin
-      case ({auto_request, auto_push})
-        2'b10: begin
-          auto_valid <= {auto_valid[0], 1'b1};
-        end
-        2'b01: begin
-          auto_valid <= {1'b0, auto_valid[1]};
-        end
-        default: begin
-          auto_valid <= auto_valid;
-        end
-      endcase
+      if (auto_request) begin
+        auto_wr <= auto_wr + 3'd1;
+      end
+      if (auto_push) begin
+        auto_rd <= auto_rd + 3'd1;
+      end
+      auto_count <= auto_count + 4'(auto_request) - 4'(auto_push);
     end
   end
 
   always_ff @(posedge clk) begin
-    case ({auto_request, auto_push})
-      2'b10: begin
-        if (auto_valid[0]) begin
-          auto_slot1 <= auto_new;
-        end else begin
-          auto_slot0 <= auto_new;
-        end
-      end
-      2'b01: begin
-        auto_slot0 <= auto_slot1;
-      end
-      2'b11: begin
-        if (auto_valid[1]) begin
-          auto_slot0 <= auto_slot1;
-          auto_slot1 <= auto_new;
-        end else begin
-          auto_slot0 <= auto_new;
-        end
-      end
-      default: begin
-        auto_slot0 <= auto_slot0;
-      end
-    endcase
+    if (auto_request) begin
+      auto_flat[AUTO_BITS*auto_wr +: AUTO_BITS] <= auto_new;
+    end
   end
 
   // ==========================================================================
@@ -1193,7 +1183,7 @@ module srch_sched #(
 
   queue_no_overflow:  assert property (@(posedge clk) disable iff (!rst_n) !(queue_push & ~queue_pop & (queue_count == 4'd8)));
   queue_no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(queue_pop & (queue_count == 4'd0)));
-  auto_no_overflow:   assert property (@(posedge clk) disable iff (!rst_n) !(auto_request & ~auto_push & (auto_valid == 2'b11)));
+  auto_no_overflow:   assert property (@(posedge clk) disable iff (!rst_n) !(auto_request & ~auto_push & (auto_count == 4'd8)));
   states_held:        assert property (@(posedge clk) disable iff (!rst_n) !(pass_start & (shadow_state != P_IDLE)));
   flight_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(load_dwell & (flight_count == 3'd4)));
 
