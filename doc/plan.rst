@@ -690,16 +690,38 @@ compare works on P itself and not on the shifted N_P, whose truncation would
 raise the rate up to fourteen times at low input power.
 
 For one path the threshold is met by an antenna-2 pilot of
-Ec/Io = 10 log10(1.5 x 3 x 4 / 3,072) = -22.3 dB, so an antenna 2 at 10 dB
-below an antenna 1 of -12 dB or more is flagged with a margin of 0.3 dB or
-more, before noise. Over npath paths the flag point of antenna 2's total
-Ec/Io rises by 10 log10(npath), because the noise of every path is added.
+Ec/Io = 10 log10(1.5 x 3 x 4 / 3,072) = -22.3 dB. Over npath paths the flag
+point of antenna 2's total Ec/Io rises by 10 log10(npath), because the noise
+of every path is added. A strong single path is detected together with its
+two half-chip neighbours, which hold about a quarter of its energy each, so
+npath is 3 and the flag point is -22.3 + 4.8 = -17.5 dB over the three
+positions. The reported path Ec/Io over the same positions is then
+10 log10(11) = 10.4 dB higher for an antenna 2 at 10 dB below antenna 1, so
+such an antenna 2 is flagged when the path Ec/Io is about -7 dB or more. This
+is a generated antenna-1 pilot of about -9.3 dB, since the neighbours add
+about 1.8 dB to the reported figure.
 
 With diversity, the energy E of a position holds a cross term, since
 E = (6 abs(A1)^2 + 6 abs(A2)^2 + 2 (n+ - n-) Re(A1 conj(A2))) / 256. The
-profile and the path Ec/Io of a diversity cell therefore move by up to about
-1.8 dB with the relative carrier phase of the antennas when n+ differs from
-n-, and no antenna-1 figure follows from subtracting E2 from them.
+profile and the path Ec/Io of a diversity cell therefore move with the
+relative carrier phase of the antennas when n+ differs from n-, by up to
+about 1.8 dB for equal antennas, and no antenna-1 figure follows from
+subtracting E2 from them. For an antenna 2 at 10 dB below antenna 1 the term
+moves E by +0.76 to -0.92 dB, while E2 does not depend on A1, because the
+weights add up to 0.
+
+The final revision's goals rest on these figures. The bench's diversity run
+places four cells with an antenna 2 at 10 dB below an antenna 1 of -4.0 to
+-2.7 dB at phases of 0, 90, 180 and 270 degrees, at least 5 dB above the flag
+point, and cells without antenna 2 whose false-flag probability is below
+10^-3 per path search in all. The goals are therefore no missed flag and no
+false flag. The offset of ecio2 below the path Ec/Io is 10.4 dB, moved by
+the cross term to 9.5 to 11.2 dB. Noise and the data channel, which is not
+orthogonal at the half-chip neighbours, add to E2sum and lower the offset. In
+30 draws of the run's noise the mean offset of a cell lay up to 1.0 dB below
+its value after the cross term, with standard deviations of 0.15 to 0.21 dB.
+A margin of 1.5 dB below and 1.0 dB above gives the bounds of 8.0 and
+12.2 dB.
 
 12.4 Registers and reports
 --------------------------
@@ -779,6 +801,16 @@ layout is built from the base's floorplan database with the base's hooks.
 The final revision has its own sign-off configuration with the same limits, a
 frozen table that holds its ports, pins, pin order and outline to the base's
 final layout, and its antenna-2 figures as goals.
+
+The final layout starts from the base's floorplan database, with its
+outline, macros and their orientations, pins, power grid and taps, and is
+placed anew. An incremental placement into the base's placed database was
+not chosen, because little of that placement carries over. A trial synthesis
+of the patched RTL gave 51,137 cells, of which only 22,603 (44.2%) keep a
+base instance's name and master (91.3% of the flops, 15.0% of the other
+cells), so most cells would have been placed as new ones around a fixed
+remainder. A fresh placement from the same floorplan keeps what the base's
+signature needs and lets the added logic take its room in channel B.
 
 The added logic is placed with the energy unit at the east end of channel B
 and in the lower east column, which both stay at or below 65% density

@@ -14,6 +14,23 @@ endif
 FLOW_BUILD := $(realpath $(SRCH_ROOT)/build)/flow
 HASHES      = $(FLOW_BUILD)/hash
 
+# ----------------------------------------------------------------------------
+# Revision
+# ----------------------------------------------------------------------------
+
+# base, or final: the base with the patches of eco/, built in a folder of its
+# own from the base's floorplan
+REVISION ?= base
+
+ifeq ($(filter base final,$(REVISION)),)
+$(error REVISION is base or final, not $(REVISION))
+endif
+
+BASE_BUILD := $(FLOW_BUILD)
+ifeq ($(REVISION),final)
+FLOW_BUILD := $(realpath $(SRCH_ROOT)/build)/final/flow
+endif
+
 PYTHON ?= python3
 
 # ----------------------------------------------------------------------------
@@ -26,6 +43,16 @@ DESP_PER_GEN ?=
 SYNTH_TOP        = srch
 SYNTH_PARAMETERS = $(if $(DESP_PER_GEN),DESP_PER_GEN=$(DESP_PER_GEN))
 SYNTH_RTL       ?= $(sort $(wildcard $(SRCH_ROOT)/rtl/*.sv))
+SYNTH_SOURCES    = $(SYNTH_RTL)
+SYNTH_READY      =
+
+# The final revision's sources exist only once the copy is made, so they are
+# listed when a recipe runs, and its hash takes them by a shell pattern.
+ifeq ($(REVISION),final)
+SYNTH_RTL     = $(sort $(shell ls $(ECO_TREE)/rtl/*.sv))
+SYNTH_SOURCES = $(ECO_TREE)/rtl/*.sv
+SYNTH_READY   = $(ECO_LOG)
+endif
 SYNTH_SDC        = $(SRCH_ROOT)/constraints/srch_func.sdc
 FUNC_SDC         = $(SRCH_ROOT)/constraints/srch_func.sdc
 SHIFT_SDC        = $(SRCH_ROOT)/constraints/srch_shift.sdc
@@ -59,6 +86,8 @@ endef
 .PHONY: FORCE
 FORCE:
 
+include $(SRCH_ROOT)/eco/eco.mk
+
 # ----------------------------------------------------------------------------
 # SRAM views
 # ----------------------------------------------------------------------------
@@ -80,8 +109,8 @@ $(SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM_NAME).lef
 SYNTH_DIR = $(FLOW_BUILD)/results/synth
 SYNTH_NET = $(SYNTH_DIR)/srch.v
 
-SYNTH_INPUTS = $(SYNTH_RTL) $(SYNTH_SDC) $(TOOLS_DIR)/synth.tcl $(SRAM_LIB) $(SRAM_LEF)
-$(eval $(call content_hash,synth,$(SYNTH_INPUTS),$(SYNTH_PARAMETERS) $(SYNTH_DONT_USE),$(SRAM_LIB) $(SRAM_LEF)))
+SYNTH_INPUTS = $(SYNTH_SOURCES) $(SYNTH_SDC) $(TOOLS_DIR)/synth.tcl $(SRAM_LIB) $(SRAM_LEF)
+$(eval $(call content_hash,synth,$(SYNTH_INPUTS),$(SYNTH_PARAMETERS) $(SYNTH_DONT_USE),$(SRAM_LIB) $(SRAM_LEF) $(SYNTH_READY)))
 
 $(SYNTH_NET): $(HASHES)/synth.sha
 	rm -rf $(SYNTH_DIR)
@@ -99,13 +128,16 @@ synth: $(SYNTH_NET)
 # Layout flow
 # ----------------------------------------------------------------------------
 
+FLOW_VARIANT = $(REVISION)
+FLOW_CONFIG  = $(FLOW_DIR)/$(if $(filter final,$(REVISION)),config_final.mk,config.mk)
+
 FLOW_WORK    = $(FLOW_BUILD)/orfs
-FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/srch/base
-FLOW_REPORTS = $(FLOW_WORK)/reports/sky130hd/srch/base
-FLOW_LOGS    = $(FLOW_WORK)/logs/sky130hd/srch/base
+FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/srch/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/sky130hd/srch/$(FLOW_VARIANT)
+FLOW_LOGS    = $(FLOW_WORK)/logs/sky130hd/srch/$(FLOW_VARIANT)
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   SRCH_ROOT=$(SRCH_ROOT) SRCH_BUILD=$(FLOW_BUILD) $(FLOW_TOOL_SETTINGS)
 
 FLOOR_DB  = $(FLOW_RESULTS)/2_floorplan.odb
@@ -115,14 +147,30 @@ CTS_DB    = $(FLOW_RESULTS)/4_cts.odb
 GRT_DB    = $(FLOW_RESULTS)/5_1_grt.odb
 ROUTE_DB  = $(FLOW_RESULTS)/5_2_route.odb
 
+# the base's floorplan, where the final revision starts, and its final layout
+BASE_RESULTS    = $(BASE_BUILD)/orfs/results/sky130hd/srch/base
+BASE_INITIAL_DB = $(BASE_RESULTS)/2_1_floorplan.odb
+BASE_FLOOR_DB   = $(BASE_RESULTS)/2_floorplan.odb
+BASE_FINAL_DEF  = $(BASE_BUILD)/final/srch.def
+START_DIR       = $(FLOW_BUILD)/start
+
 FLOOR_SCRIPTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/macros.tcl \
   $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/tapcell.tcl $(FLOW_DIR)/pdn.tcl
+FLOOR_START   =
 PLACE_SCRIPTS = $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/cell_padding.tcl
 CTS_SCRIPTS   = $(FLOW_DIR)/clock_repair.tcl $(FUNC_SDC)
 GRT_SCRIPTS   = $(FLOW_DIR)/route_layers.tcl $(FLOW_DIR)/antenna_repair.tcl
 
-FLOOR_INPUTS = $(SYNTH_NET) $(SYNTH_SDC) $(FLOOR_SCRIPTS) $(SRAM_LIB) $(SRAM_LEF)
-$(eval $(call content_hash,floorplan,$(FLOOR_INPUTS),$(LAYOUT_TOOL),$(SYNTH_NET)))
+# The final revision's floorplan is the base's, read from DEFs of the base's
+# floorplan databases, with taps and grid made by the base's hooks.
+ifeq ($(REVISION),final)
+FLOOR_SCRIPTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/config_final.mk $(FLOW_DIR)/scan_swap.tcl \
+  $(FLOW_DIR)/base_placement.tcl $(FLOW_DIR)/tapcell.tcl $(FLOW_DIR)/pdn.tcl
+FLOOR_START   = $(START_DIR)/floorplan.def $(START_DIR)/placement.def
+endif
+
+FLOOR_INPUTS = $(SYNTH_NET) $(SYNTH_SDC) $(FLOOR_SCRIPTS) $(SRAM_LIB) $(SRAM_LEF) $(FLOOR_START)
+$(eval $(call content_hash,floorplan,$(FLOOR_INPUTS),$(LAYOUT_TOOL),$(SYNTH_NET) $(FLOOR_START)))
 $(eval $(call content_hash,place,$(HASHES)/floorplan.sha $(PLACE_SCRIPTS),,$(FLOOR_DB)))
 $(eval $(call content_hash,cts,$(HASHES)/place.sha $(CTS_SCRIPTS),,$(PLACE_DB)))
 $(eval $(call content_hash,grt,$(HASHES)/cts.sha $(GRT_SCRIPTS),,$(CTS_DB)))
@@ -148,6 +196,28 @@ $(GRT_DB): $(HASHES)/grt.sha $(CTS_DB)
 
 $(ROUTE_DB): $(GRT_DB)
 	$(FLOW_MAKE) do-5_2_route
+
+# ----------------------------------------------------------------------------
+# Start of the final revision
+# ----------------------------------------------------------------------------
+
+ifeq ($(REVISION),final)
+$(START_DIR)/floorplan.def: $(BASE_INITIAL_DB) $(BASE_FLOOR_DB) $(FLOW_DIR)/floorplan_start.py
+	$(call export_layout,$(BASE_INITIAL_DB),$(START_DIR)/initial)
+	$(call export_layout,$(BASE_FLOOR_DB),$(START_DIR)/floorplan)
+	$(PYTHON) $(FLOW_DIR)/floorplan_start.py $(START_DIR)/initial/srch.def $(START_DIR)/floorplan/srch.def \
+	  $@ $(START_DIR)/placement.def
+
+$(START_DIR)/placement.def: $(START_DIR)/floorplan.def
+
+# A base that was never built is built by a make of its own, on its own
+# folder, before the final revision goes on.
+$(BASE_INITIAL_DB) $(BASE_FLOOR_DB):
+	$(MAKE) --no-print-directory REVISION=base floorplan
+
+$(BASE_FINAL_DEF):
+	$(MAKE) --no-print-directory REVISION=base final
+endif
 
 .PHONY: floorplan place cts grt route
 floorplan: $(FLOOR_DB)
@@ -278,16 +348,21 @@ STAGE_DB_cts    = $(CTS_DB)
 STAGE_DB_grt    = $(GRT_DB)
 STAGE_DB_route  = $(ROUTE_DB)
 
+# The final revision shares the base's outline and settings, and its macros,
+# pins, taps and grid are compared with the base's final layout.
+FLOOR_REFERENCE = $(if $(filter final,$(REVISION)),$(BASE_FINAL_DEF))
+
 FLOOR_CHECK = $(PYTHON) $(SRCH_ROOT)/scripts/check_floorplan.py --config $(FLOW_DIR)/config.mk \
-  --lef $(KIT_LEF)/sky130_fd_sc_hd.tlef --lef $(KIT_LEF)/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF)
+  --lef $(KIT_LEF)/sky130_fd_sc_hd.tlef --lef $(KIT_LEF)/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF) \
+  $(if $(FLOOR_REFERENCE),--reference $(FLOOR_REFERENCE))
 
 .PHONY: check-floorplan check-floorplan-fails
-check-floorplan: $(LAYOUT_DIR)/srch.def
+check-floorplan: $(LAYOUT_DIR)/srch.def $(FLOOR_REFERENCE)
 	$(FLOOR_CHECK) --def $< --stage $(LAYOUT_CHECK) --report $(LAYOUT_DIR)/floorplan_check.txt
 
 # The check must fail on a layout that breaks its rules: a copy of the DEF
 # with one macro turned and clk moved to the west edge.
-check-floorplan-fails: $(LAYOUT_DIR)/srch.def
+check-floorplan-fails: $(LAYOUT_DIR)/srch.def $(FLOOR_REFERENCE)
 	$(PYTHON) $(SRCH_ROOT)/scripts/check_floorplan.py --spoil $< $(LAYOUT_DIR)/spoiled.def
 	! $(FLOOR_CHECK) --def $(LAYOUT_DIR)/spoiled.def --stage $(LAYOUT_CHECK) --report $(LAYOUT_DIR)/spoiled_check.txt
 	@echo "the floorplan check failed on the spoiled layout, as it must"
@@ -396,9 +471,11 @@ check-ties: $(GRT_DIR)/srch.def
 	@grep -E "^CHECK" $(GRT_DIR)/ties.log
 
 # early sign-off of constraints and taps on the placed DEF
+EARLY_CONFIG = signoff/$(if $(filter final,$(REVISION)),srch_final.toml,srch.toml)
+
 .PHONY: early
 early: $(LAYOUT_DIR)/srch.def
-	cd $(SRCH_ROOT) && signoff run signoff/srch.toml --early $< --out $(FLOW_BUILD)/early
+	cd $(SRCH_ROOT) && signoff run $(EARLY_CONFIG) --early $< --out $(FLOW_BUILD)/early
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -431,24 +508,30 @@ equivalence-synth: $(EQUIV_DIR)/reference.v $(EQUIV_DIR)/synth_netlist.v
 # Layout picture
 # ----------------------------------------------------------------------------
 
+# The final revision's pictures stay in its build folder.
+PICTURE_DIR = $(if $(filter final,$(REVISION)),$(FLOW_BUILD)/pictures,$(SRCH_ROOT)/doc)
+
 .PHONY: picture picture-cts picture-route
 picture: $(PLACE_DIR)/srch.def
-	DEF_IN=$< IMAGE_OUT=$(SRCH_ROOT)/doc/srch_placed.png \
+	@mkdir -p $(PICTURE_DIR)
+	DEF_IN=$< IMAGE_OUT=$(PICTURE_DIR)/srch_placed.png \
 	LEFS='$(KIT_LEF)/sky130_fd_sc_hd.tlef $(KIT_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)' \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(SRCH_ROOT)/scripts/layout_picture.tcl
-	DEF_IN=$< IMAGE_OUT=$(SRCH_ROOT)/doc/srch_placed_small.png IMAGE_RESOLUTION=4 \
+	DEF_IN=$< IMAGE_OUT=$(PICTURE_DIR)/srch_placed_small.png IMAGE_RESOLUTION=4 \
 	LEFS='$(KIT_LEF)/sky130_fd_sc_hd.tlef $(KIT_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)' \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(SRCH_ROOT)/scripts/layout_picture.tcl
 
 # the routed layout with its signal layers, for the README and run records
 picture-route: $(ROUTE_DIR)/srch.def
-	DEF_IN=$< IMAGE_OUT=$(SRCH_ROOT)/doc/srch_routed.png IMAGE_RESOLUTION=2 IMAGE_LAYERS='met1 met2 met3 met4' \
+	@mkdir -p $(PICTURE_DIR)
+	DEF_IN=$< IMAGE_OUT=$(PICTURE_DIR)/srch_routed.png IMAGE_RESOLUTION=2 IMAGE_LAYERS='met1 met2 met3 met4' \
 	LEFS='$(KIT_LEF)/sky130_fd_sc_hd.tlef $(KIT_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)' \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(SRCH_ROOT)/scripts/layout_picture.tcl
-	DEF_IN=$< IMAGE_OUT=$(SRCH_ROOT)/doc/srch_routed_small.png IMAGE_RESOLUTION=5 IMAGE_LAYERS='met1 met2 met3 met4' \
+	DEF_IN=$< IMAGE_OUT=$(PICTURE_DIR)/srch_routed_small.png IMAGE_RESOLUTION=5 IMAGE_LAYERS='met1 met2 met3 met4' \
 	LEFS='$(KIT_LEF)/sky130_fd_sc_hd.tlef $(KIT_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)' \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(SRCH_ROOT)/scripts/layout_picture.tcl
 
 # the clock nets after the tree, drawn from each driver to its loads
 picture-cts: $(CTS_DIR)/srch.def
-	$(PYTHON) $(SRCH_ROOT)/scripts/clock_picture.py --def $< --out $(SRCH_ROOT)/doc/srch_clock_tree.png
+	@mkdir -p $(PICTURE_DIR)
+	$(PYTHON) $(SRCH_ROOT)/scripts/clock_picture.py --def $< --out $(PICTURE_DIR)/srch_clock_tree.png

@@ -400,10 +400,11 @@ def check_scan(design, masters, stage, report):
             else:
                 loads[net].append((inst, pin))
 
-    # Repair leaves buffers, delay cells and inverter pairs on the chains.
+    # Repair leaves buffers, delay cells and inverter pairs on the chains. An
+    # inverting buffer (bufinv) drives Y and counts as an inverter.
     def stage_of(inst):
         master = components.get(inst, {}).get("master", "")
-        if re.search(r"__(clk)?inv_", master):
+        if re.search(r"__((clk)?inv|bufinv)_", master):
             return "Y", 1
         if re.search(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$", master):
             return "X", 0
@@ -483,6 +484,59 @@ def check_scan(design, masters, stage, report):
 
 
 # ----------------------------------------------------------------------------
+# Comparison with a reference layout
+# ----------------------------------------------------------------------------
+
+def read_frame(path):
+    """Outline, macros, taps, pins and supply wiring of a DEF, as written."""
+    text = Path(path).read_text()
+
+    def section(name):
+        found = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.M | re.S)
+        return found.group(1) if found else ""
+
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    frame = {"die": re.search(r"^DIEAREA .*?;", text, re.M).group(0), "macros": {}, "taps": {}, "pins": {}}
+    for entry in section("COMPONENTS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)", entry, re.S)
+        if match and match.group(2) in (SRAM, TAP):
+            name, master, _, x, y, orient = match.groups()
+            kind = "macros" if master == SRAM else "taps"
+            frame[kind][unescape(name)] = f"{int(x) / units:.2f} {int(y) / units:.2f} {orient}"
+    # A pin's net may change (scan outputs are stitched to other flops), its
+    # layer, shape, place and orientation may not.
+    for entry in section("PINS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+\+\s+NET\s+\S+(.*)", entry, re.S)
+        if match:
+            frame["pins"][unescape(match.group(1))] = " ".join(match.group(2).split())
+    frame["grid"] = [" ".join(line.split()) for line in section("SPECIALNETS").splitlines() if line.strip()]
+    return frame
+
+
+def compare_reference(path, reference, report):
+    ours, theirs = read_frame(path), read_frame(reference)
+    name = Path(reference).name
+
+    report.check(theirs["macros"] and theirs["taps"] and theirs["grid"],
+                 f"{name} holds {len(theirs['macros'])} macros, {len(theirs['taps'])} taps and {len(theirs['grid'])} lines of supply wiring")
+    report.check(ours["die"] == theirs["die"], f"outline as in {name}: {ours['die']}")
+
+    for macro in sorted(set(ours["macros"]) | set(theirs["macros"])):
+        here, there = ours["macros"].get(macro), theirs["macros"].get(macro)
+        report.check(here == there, f"macro {macro} at {here} as in {name}" + ("" if here == there else f" (there {there})"))
+
+    moved = [pin for pin in set(ours["pins"]) | set(theirs["pins"]) if ours["pins"].get(pin) != theirs["pins"].get(pin)]
+    report.check(not moved, f"{len(ours['pins'])} pins with the layer, shape and place of {name} "
+                            f"({len(moved)} differ{': ' + ', '.join(sorted(moved)[:4]) if moved else ''})")
+
+    taps = [tap for tap in set(ours["taps"]) | set(theirs["taps"]) if ours["taps"].get(tap) != theirs["taps"].get(tap)]
+    report.check(not taps, f"{len(ours['taps'])} taps as in {name} ({len(taps)} differ)")
+
+    changed = sum(a != b for a, b in zip(ours["grid"], theirs["grid"])) + abs(len(ours["grid"]) - len(theirs["grid"]))
+    report.check(not changed, f"supply wiring as in {name}, {len(ours['grid'])} lines ({changed} differ)")
+
+
+# ----------------------------------------------------------------------------
 # A layout that must fail
 # ----------------------------------------------------------------------------
 
@@ -504,6 +558,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--stage", default="placed", choices=["floorplan", "global", "placed"])
     parser.add_argument("--report")
+    parser.add_argument("--reference", metavar="DEF", help="a layout whose outline, macros, pins, taps and grid must be kept")
     parser.add_argument("--spoil", nargs=2, metavar=("DEF", "OUT"))
     args = parser.parse_args()
     if args.spoil:
@@ -516,6 +571,8 @@ def main():
         masters = read_lef(args.lef)
         design = read_def(args.def_file)
         check_layout(design, masters, settings, args.stage, report)
+        if args.reference:
+            compare_reference(args.def_file, args.reference, report)
     except (OSError, KeyError, AttributeError, ValueError) as error:
         report.check(False, f"the check could not run: {error!r}")
     text = "\n".join(report.lines + [f"{report.failures} failed"]) + "\n"
