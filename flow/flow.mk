@@ -354,7 +354,7 @@ FLOOR_REFERENCE = $(if $(filter final,$(REVISION)),$(BASE_FINAL_DEF))
 
 FLOOR_CHECK = $(PYTHON) $(SRCH_ROOT)/scripts/check_floorplan.py --config $(FLOW_DIR)/config.mk \
   --lef $(KIT_LEF)/sky130_fd_sc_hd.tlef --lef $(KIT_LEF)/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF) \
-  $(if $(FLOOR_REFERENCE),--reference $(FLOOR_REFERENCE))
+  --revision $(REVISION) $(if $(FLOOR_REFERENCE),--reference $(FLOOR_REFERENCE))
 
 .PHONY: check-floorplan check-floorplan-fails
 check-floorplan: $(LAYOUT_DIR)/srch.def $(FLOOR_REFERENCE)

@@ -1,17 +1,17 @@
-run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
-r01_synthesis_sizing,2026-12-23,synthesis,,,,,,635591,46879,uncommitted
-r02_first_placement_planned_outline,2026-12-23,detailed placement,-10.97,-173.68,n/a,0.0989,n/a,976847,79860,uncommitted
-r02_first_placement_grown_outline,2026-12-23,detailed placement,-0.14,-0.15,n/a,n/a,n/a,832024,79429,uncommitted
-r02_first_placement_short_rows_cut,2026-12-23,detailed placement,-0.07,-0.07,n/a,n/a,n/a,822444,77851,uncommitted
-r03_synthesis_margin,2026-12-23,detailed placement,0.40,0.00,n/a,0.0997,n/a,822524,78211,uncommitted
-r03_synthesis_margin_desp8,2026-12-23,detailed placement,-0.28,-0.86,n/a,n/a,n/a,987856,89388,uncommitted
-r04_clock_tree_hand_trunk,2026-12-24,clock tree before repair,-0.20,n/a,n/a,n/a,n/a,n/a,n/a,uncommitted
-r04_clock_tree,2026-12-24,clock tree,0.58,0.00,0.15,n/a,n/a,843707,80098,uncommitted
-r05_global_route_first,2026-12-24,global route,-0.04,-0.11,0.15,0,n/a,854979,n/a,uncommitted
-r05_global_route_test_mode_free,2026-12-24,global route,0.88,0.00,0.15,0,n/a,850666,80528,uncommitted
-r06_detailed_route,2026-12-24,detailed route,1.45,0.00,0.01,0,0,851218,80601,uncommitted
-r07_final_signoff,2026-12-24,final (sign-off),0.86,0.00,0.11,n/a,0,n/a,n/a,uncommitted
-r08_outline_at_freeze,2026-12-24,detailed route,0.81,0.00,0.12,0,0,855105,83031,uncommitted
-r09_frozen_outline,2026-12-24,final (sign-off),0.80,0.00,0.12,0,0,854231,81300,c4c50aa
-r10_signoff_pass,2026-12-24,final (sign-off),0.80,0.00,0.12,0,0,854231,81300,be90d1b
-r10_make_signoff_clean_clone,2026-12-24,final (sign-off),0.80,0.00,0.12,0,0,854231,81300,4e60f1d
+run,revision,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
+r01_synthesis_sizing,base,2026-12-23,synthesis,,,,,,635591,46879,uncommitted
+r02_first_placement_planned_outline,base,2026-12-23,detailed placement,-10.97,-173.68,n/a,0.0989,n/a,976847,79860,uncommitted
+r02_first_placement_grown_outline,base,2026-12-23,detailed placement,-0.14,-0.15,n/a,n/a,n/a,832024,79429,uncommitted
+r02_first_placement_short_rows_cut,base,2026-12-23,detailed placement,-0.07,-0.07,n/a,n/a,n/a,822444,77851,uncommitted
+r03_synthesis_margin,base,2026-12-23,detailed placement,0.40,0.00,n/a,0.0997,n/a,822524,78211,uncommitted
+r03_synthesis_margin_desp8,base,2026-12-23,detailed placement,-0.28,-0.86,n/a,n/a,n/a,987856,89388,uncommitted
+r04_clock_tree_hand_trunk,base,2026-12-24,clock tree before repair,-0.20,n/a,n/a,n/a,n/a,n/a,n/a,uncommitted
+r04_clock_tree,base,2026-12-24,clock tree,0.58,0.00,0.15,n/a,n/a,843707,80098,uncommitted
+r05_global_route_first,base,2026-12-24,global route,-0.04,-0.11,0.15,0,n/a,854979,n/a,uncommitted
+r05_global_route_test_mode_free,base,2026-12-24,global route,0.88,0.00,0.15,0,n/a,850666,80528,uncommitted
+r06_detailed_route,base,2026-12-24,detailed route,1.45,0.00,0.01,0,0,851218,80601,uncommitted
+r07_final_signoff,base,2026-12-24,final (sign-off),0.86,0.00,0.11,n/a,0,n/a,n/a,uncommitted
+r08_outline_at_freeze,base,2026-12-24,detailed route,0.81,0.00,0.12,0,0,855105,83031,uncommitted
+r09_frozen_outline,base,2026-12-24,final (sign-off),0.80,0.00,0.12,0,0,854231,81300,c4c50aa
+r10_signoff_pass,base,2026-12-24,final (sign-off),0.80,0.00,0.12,0,0,854231,81300,be90d1b
+r10_make_signoff_clean_clone,base,2026-12-24,final (sign-off),0.80,0.00,0.12,0,0,854231,81300,4e60f1d

@@ -196,7 +196,13 @@ class Report:
         self.lines.append(f"      {text}")
 
 
-def check_layout(design, masters, settings, stage, report):
+UTILIZATION = {
+    "base":  (38.0, 47.0, "near 43%, at most 47%"),
+    "final": (46.0, 48.0, "near 47%"),
+}
+
+
+def check_layout(design, masters, settings, stage, report, revision="base"):
     die = design["die"]
     core = [float(v) for v in settings["CORE_AREA"].split()]
     clearance = float(settings["FP_MACRO_CLEARANCE_UM"])
@@ -310,8 +316,10 @@ def check_layout(design, masters, settings, stage, report):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cell_area = sum(areas.values())
     utilization = 100 * cell_area / (core_area - macro_area)
-    report.check(38.0 <= utilization <= 47.0,
-                 f"utilization {utilization:.1f}% of the core less the macros (near 43%, at most 47%), "
+    # The outline was set for the final revision at 47%, so the base sits near 43%.
+    least, most, target = UTILIZATION[revision]
+    report.check(least <= utilization <= most,
+                 f"utilization {utilization:.1f}% of the core less the macros ({target}), "
                  f"{cell_area:.0f} um2 in {len(areas)} cells")
 
     middle = (core[1] + core[3]) / 2
@@ -558,6 +566,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--stage", default="placed", choices=["floorplan", "global", "placed"])
     parser.add_argument("--report")
+    parser.add_argument("--revision", default="base", choices=sorted(UTILIZATION))
     parser.add_argument("--reference", metavar="DEF", help="a layout whose outline, macros, pins, taps and grid must be kept")
     parser.add_argument("--spoil", nargs=2, metavar=("DEF", "OUT"))
     args = parser.parse_args()
@@ -570,7 +579,7 @@ def main():
         settings = read_settings(args.config)
         masters = read_lef(args.lef)
         design = read_def(args.def_file)
-        check_layout(design, masters, settings, args.stage, report)
+        check_layout(design, masters, settings, args.stage, report, args.revision)
         if args.reference:
             compare_reference(args.def_file, args.reference, report)
     except (OSError, KeyError, AttributeError, ValueError) as error:
