@@ -673,10 +673,16 @@ module srch_sched #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (auto_request) begin
-      auto_flat[AUTO_BITS*auto_wr +: AUTO_BITS] <= auto_new;
+  for (genvar e = 0; e < 8; e++) begin : g_auto
+    logic [AUTO_BITS-1:0] entry;
+
+    always_ff @(posedge clk) begin
+      if (auto_request & (auto_wr == 3'(e))) begin
+        entry <= auto_new;
+      end
     end
+
+    assign auto_flat[AUTO_BITS*e +: AUTO_BITS] = entry;
   end
 
   // ==========================================================================
