@@ -922,7 +922,7 @@ index 6bb0918..4427024 100644
  
  endmodule
 diff --git a/rtl/srch_sched.sv b/rtl/srch_sched.sv
-index d96deff..47eb4d6 100644
+index 70bf00a..8ddabb0 100644
 --- a/rtl/srch_sched.sv
 +++ b/rtl/srch_sched.sv
 @@ -33,6 +33,7 @@ module srch_sched #(
@@ -950,7 +950,7 @@ index d96deff..47eb4d6 100644
  
    output logic         srch_rpt_valid,
    output logic [31:0]  srch_rpt_data,
-@@ -922,6 +926,10 @@ module srch_sched #(
+@@ -928,6 +932,10 @@ module srch_sched #(
    // a reserved dwell that a flush removes gives its report space back
    assign credit_take = (shadow_state == P_CREDIT) & credit_avail & ~flush;
  
@@ -961,7 +961,7 @@ index d96deff..47eb4d6 100644
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        credit_release <= 1'b0;
-@@ -974,6 +982,8 @@ module srch_sched #(
+@@ -980,6 +988,8 @@ module srch_sched #(
      job_ver_thr   <= ver_thr;
      job_prf_shift <= prf_shift;
      job_path_thr  <= path_thr;
