@@ -7,6 +7,9 @@ SIGNOFF ?= signoff
 PYTHON  ?= python3
 JOBS    ?= 8
 
+# --release for the release run
+SIGNOFF_FLAGS ?=
+
 -include tools/tools.mk
 -include flow/flow.mk
 
@@ -121,7 +124,7 @@ signoff:
 	$(MAKE) --no-print-directory check-insertion REVISION=base INSERTION_STAGE=route
 	$(MAKE) --no-print-directory scan-shift four-state REVISION=base
 	$(MAKE) --no-print-directory power-sources picture-route REVISION=base
-	$(SIGNOFF) run $(BASE_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/full
+	$(SIGNOFF) run $(BASE_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory signoff-final
 
 # The final revision's part alone, on a base that is already built
@@ -131,4 +134,4 @@ signoff-final:
 	$(MAKE) --no-print-directory check-insertion REVISION=final INSERTION_STAGE=route
 	$(MAKE) --no-print-directory scan-shift four-state REVISION=final
 	$(MAKE) --no-print-directory power-sources picture-route REVISION=final
-	$(SIGNOFF) run $(FINAL_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/final_full
+	$(SIGNOFF) run $(FINAL_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/final_full
