@@ -38,6 +38,12 @@ FLOW_TOOL_SETTINGS = OPENROAD_EXE=$(LAYOUT_TOOL)
 # own scripts of OpenROAD commands, in batch
 LAYOUT_RUN = $(LAYOUT_TOOL) -exit -no_init -threads $(TOOL_THREADS)
 
+# Hand-off parasitics, constraints and their port-slack check run in OpenROAD
+# itself. On the base layout the layout tool's extraction put the clock 20 to
+# 35 ps earlier than sign-off's, and its timer took the early clock at an
+# output delay's reference pin, which moved output slacks by up to 250 ps.
+HANDOFF_TIMER = openroad -exit -no_init -threads $(TOOL_THREADS)
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
