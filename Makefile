@@ -116,14 +116,16 @@ power-sources: $(FINAL_DIR)/srch.def
 # registers only, so the insertion cap is checked first on every flop and
 # SRAM clock pin of the routed layout. The floorplan check counts the scan
 # chains for the flush and holds the utilization to the plan's figure. The
-# base comes first, since the final revision starts from its floorplan and
-# is compared with its final layout.
+# hand-off views come before the sign-off, which compares the committed LEF
+# and Liberty models with them. The base comes first, since the final
+# revision starts from its floorplan and is compared with its final layout.
 signoff:
 	$(MAKE) --no-print-directory final REVISION=base
 	$(MAKE) --no-print-directory check-floorplan REVISION=base LAYOUT_STAGE=route
 	$(MAKE) --no-print-directory check-insertion REVISION=base INSERTION_STAGE=route
 	$(MAKE) --no-print-directory scan-shift four-state REVISION=base
 	$(MAKE) --no-print-directory power-sources picture-route REVISION=base
+	$(MAKE) --no-print-directory handoff REVISION=base
 	$(SIGNOFF) run $(BASE_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory signoff-final
 
@@ -134,4 +136,5 @@ signoff-final:
 	$(MAKE) --no-print-directory check-insertion REVISION=final INSERTION_STAGE=route
 	$(MAKE) --no-print-directory scan-shift four-state REVISION=final
 	$(MAKE) --no-print-directory power-sources picture-route REVISION=final
+	$(MAKE) --no-print-directory handoff REVISION=final
 	$(SIGNOFF) run $(FINAL_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/final_full

@@ -305,30 +305,99 @@ final: $(FINAL_DIR)/srch.def $(FINAL_DIR)/srch.gds
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# GDS, netlist, abstract LEF, and a Liberty view and SPEF for each corner,
-# each corner in a session of its own so that no view takes another corner's
-# delays. The views' constraints are the functional SDC without its driving
-# cells.
-HANDOFF_DIR     = $(FLOW_BUILD)/handoff
-HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+# GDS, netlist, abstract LEF, and for each corner a Liberty model and a SPEF,
+# with an SDC of each mode. Each corner's parasitics are extracted with the
+# kit's rules for it (max, nominal and min RC), and each Liberty model is
+# written in a session of that corner alone, so that it takes no other
+# corner's delays.
+HANDOFF_DIR       = $(FLOW_BUILD)/handoff
+HANDOFF_LOGS      = $(HANDOFF_DIR)/logs
+HANDOFF_CORNERS   = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES     = func shift
+HANDOFF_RC        = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+HANDOFF_RULES     = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+HANDOFF_TOLERANCE = 0.005
 
-.PHONY: handoff
-handoff: $(FINAL_DIR)/srch.def $(FINAL_DIR)/srch.gds
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(FINAL_DIR)/srch.gds $(FINAL_DIR)/srch.v $(HANDOFF_DIR)/
-	cp $(SRCH_ROOT)/constraints/srch_func.sdc $(SRCH_ROOT)/constraints/srch_shift.sdc $(HANDOFF_DIR)/
-	grep -v "^set_driving_cell" $(SRCH_ROOT)/constraints/srch_func.sdc > $(HANDOFF_DIR)/views.sdc
-	@for corner in $(HANDOFF_CORNERS); do \
-	  LAYOUT_IN=$(FINAL_DB) LAYOUT_SDC=$(HANDOFF_DIR)/views.sdc \
-	  LAYOUT_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
-	  LAYOUT_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl LAYOUT_RCX=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
-	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner \
-	    $(LAYOUT_RUN) $(SRCH_ROOT)/scripts/handoff_views.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
-	  test -s $(HANDOFF_DIR)/srch_$$corner.lib && test -s $(HANDOFF_DIR)/srch_$$corner.spef || exit 1; \
+# The layout and its exports; a saved copy can stand in for trials.
+HANDOFF_DB   = $(FINAL_DB)
+HANDOFF_FROM = $(FINAL_DIR)
+
+# Parasitics, constraints and their check run on the DEF in the timer that
+# HANDOFF_TIMER names, as in sign-off (tools/README.rst, section 2).
+HANDOFF_ODB   = $(HANDOFF_LOGS)/srch.odb
+
+HANDOFF_SCRIPTS = $(addprefix $(SRCH_ROOT)/scripts/handoff_,layout.tcl spef.tcl sdc.tcl views.tcl slacks.tcl compare.py)
+HANDOFF_DONE    = $(HANDOFF_DIR)/sdc_check.txt
+
+# The project's SDCs count port budgets from the clock at the register that
+# the sign-off helper finds nearest the mean arrival at each corner. The timer
+# writes each mode and corner back, in a session of that corner alone, with
+# that register as a plain -reference_pin. No one register of the base's
+# smp_clk tree lies within 5 ps of the mean at all three corners, so there is
+# one SDC for each mode and corner, and each must give the project's slack
+# through every port at its corner.
+#
+# The Liberty models come from the functional SDC without its driving cells,
+# since the model would count the driver into every arc.
+$(HANDOFF_DONE): $(HANDOFF_DB) $(HANDOFF_FROM)/srch.def $(HANDOFF_FROM)/srch.gds $(SRAM_LIB) $(SRAM_LEF) \
+    $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_SCRIPTS)
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_LOGS)
+	cp $(HANDOFF_FROM)/srch.gds $(HANDOFF_FROM)/srch.v $(HANDOFF_DIR)/
+	HANDOFF_LEFS='$(SYNTH_LEFS)' HANDOFF_DEF=$(HANDOFF_FROM)/srch.def HANDOFF_ODB=$(HANDOFF_ODB) \
+	  $(HANDOFF_TIMER) $(SRCH_ROOT)/scripts/handoff_layout.tcl > $(HANDOFF_LOGS)/layout.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/layout.log; exit 1; }
+	@for entry in $(HANDOFF_RC); do \
+	  corner=$${entry%%:*}; echo "parasitics at $$corner"; \
+	  LAYOUT_IN=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner \
+	  HANDOFF_RULES=$(HANDOFF_RULES).$${entry##*:}.calibre \
+	    $(HANDOFF_TIMER) $(SRCH_ROOT)/scripts/handoff_spef.tcl > $(HANDOFF_LOGS)/spef_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/spef_$$corner.log; exit 1; }; \
 	done
-	rm $(HANDOFF_DIR)/views.sdc
+	@for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+	  echo "$$mode constraints at $$corner"; \
+	  LAYOUT_IN=$(HANDOFF_ODB) LAYOUT_LIBS='$(KIT_LIB)/sky130_fd_sc_hd__CORNER.lib $(SRAM_LIB)' \
+	  LAYOUT_SDC=$(SRCH_ROOT)/constraints/srch_$$mode.sdc HANDOFF_SDC=$(HANDOFF_DIR)/srch_$${mode}_$$corner.sdc \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNERS=$$corner HANDOFF_MODE=$$mode HANDOFF_REVISION=$(REVISION) \
+	    $(HANDOFF_TIMER) $(SRCH_ROOT)/scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/sdc_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "Liberty model at $$corner"; \
+	  grep -v "^set_driving_cell" $(HANDOFF_DIR)/srch_func_$$corner.sdc > $(HANDOFF_LOGS)/views_$$corner.sdc; \
+	  LAYOUT_IN=$(HANDOFF_DB) LAYOUT_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
+	  LAYOUT_SDC=$(HANDOFF_LOGS)/views_$$corner.sdc HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner \
+	    $(LAYOUT_RUN) $(SRCH_ROOT)/scripts/handoff_views.tcl > $(HANDOFF_LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/views_$$corner.log; exit 1; }; \
+	  test -s $(HANDOFF_DIR)/srch_$$corner.lib && test -s $(HANDOFF_DIR)/srch.lef || exit 1; \
+	done
+	@cases=; for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+	  name=$${mode}_$$corner; echo "port slacks of $$name"; \
+	  for side in project handoff; do \
+	    sdc=$(SRCH_ROOT)/constraints/srch_$$mode.sdc; \
+	    if [ $$side = handoff ]; then sdc=$(HANDOFF_DIR)/srch_$${mode}_$$corner.sdc; fi; \
+	    LAYOUT_IN=$(HANDOFF_ODB) LAYOUT_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
+	    LAYOUT_SPEF=$(HANDOFF_DIR)/srch_$$corner.spef LAYOUT_SDC=$$sdc HANDOFF_REPORT=$(HANDOFF_LOGS)/slacks_$${name}_$$side.tsv \
+	      $(HANDOFF_TIMER) $(SRCH_ROOT)/scripts/handoff_slacks.tcl > $(HANDOFF_LOGS)/slacks_$${name}_$$side.log 2>&1 \
+	      || { tail -20 $(HANDOFF_LOGS)/slacks_$${name}_$$side.log; exit 1; }; \
+	  done; \
+	  cases="$$cases $$name:$(HANDOFF_LOGS)/slacks_$${name}_project.tsv:$(HANDOFF_LOGS)/slacks_$${name}_handoff.tsv"; \
+	done; done; \
+	$(PYTHON) $(SRCH_ROOT)/scripts/handoff_compare.py --tolerance $(HANDOFF_TOLERANCE) --report $@.new $$cases
+	rm $(HANDOFF_ODB)
+	mv $@.new $@
 	@ls $(HANDOFF_DIR)
+
+.PHONY: handoff handoff-commit
+handoff: $(HANDOFF_DONE)
+
+# The LEF and Liberty models that are committed for integration, and that
+# sign-off compares with the views just built
+HANDOFF_COMMITTED = $(SRCH_ROOT)/views/$(REVISION)
+
+handoff-commit: $(HANDOFF_DONE)
+	mkdir -p $(HANDOFF_COMMITTED)
+	cp $(HANDOFF_DIR)/srch.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/srch_$(corner).lib) $(HANDOFF_COMMITTED)/
+	@ls -l $(HANDOFF_COMMITTED)
 
 # ----------------------------------------------------------------------------
 # Checks

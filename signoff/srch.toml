@@ -86,3 +86,16 @@ from   = ["smp_rst_n"]
 to     = ["u_smp_if.u_restart_sync.*"]
 reason = "The sample reset is brought into clk as a level by the restart synchronizer, which restarts the time base"
 
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The abstract and the Liberty models that chip integration takes, committed
+# by make handoff-commit and compared with those that make handoff just built
+[[rebuilt]]
+committed = "views/base/srch.lef"
+built     = "build/flow/handoff/srch.lef"
+
+[[rebuilt]]
+committed = "views/base/srch_*.lib"
+built     = "build/flow/handoff/srch_*.lib"

@@ -118,3 +118,17 @@ min    = 8.0
 [[goal]]
 figure = "bench_antenna2_offset_max_db"
 max    = 12.2
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The abstract and the Liberty models that chip integration takes, committed
+# by make handoff-commit and compared with those that make handoff just built
+[[rebuilt]]
+committed = "views/final/srch.lef"
+built     = "build/final/flow/handoff/srch.lef"
+
+[[rebuilt]]
+committed = "views/final/srch_*.lib"
+built     = "build/final/flow/handoff/srch_*.lib"
