@@ -104,7 +104,7 @@ the testbench's plusargs (``+test=NAME``).
      - A seven-symbol correlation against the antenna-2 pattern keeps 1/7 of antenna 1
      - Medium
      - A2 from half the difference of the sign-group means, so antenna 1 cancels
-     - Final revision (plan section 12), not built yet
+     - Final revision's run diversity (antenna 1 alone gives no flag); model tests
    * - 17
      - smp_rst_n alone clears FIFO flops that feed the running core asynchronously
      - High
@@ -173,8 +173,14 @@ first placement and synthesis (run records r01 to r03). Finding 8 is closed
 by the first global route, where all 99 port-1 tie nets were driven and routed
 (run record r05). The insertion script of finding 9 measured 2.85 ns on the
 first tree and failed against a cap of 0.5 ns, as it must (run record r04),
-and make signoff now runs it on the routed layout, where it read 2.81 ns in
-the outline derived at RTL freeze (run record r09). Finding 14 is closed by the SRAM address and mask
-pins listed as macro pins, with the electrical check passing in runs r07 and
-r09.
-Findings 11 and 16 belong to the final revision, which is not built yet.
+and make signoff runs it on every routed layout, where it read 3.17 ns for
+the base after the scheduler change (run record r11) and 3.11 ns for the
+final revision (run record f01). Finding 14 is closed by the SRAM address and
+mask pins listed as macro pins, with the electrical check passing in every
+whole sign-off run.
+
+Findings 11, 16 and 20 to 26 belong to the final revision. Its testbench,
+with the runs named in the table, passes on the patched RTL in the sign-off's
+bench check (run record f01). Finding 11 is closed by the same bench, since
+the antenna-2 figures are held in the energy unit's registers and the profile
+RAMs keep the base's contents.

@@ -10,65 +10,281 @@ Bussum-SRCH integration notes
 1 Block summary
 ===============
 
-srch is a hard block of 2,707.56 x 1,683.68 um (core 2,700.2 x 1,678.24 um)
-with nine SRAM macros. It
-runs on the core clock clk (75 MHz) and the front end's sample clock smp_clk
-(7.68 MHz), which are asynchronous. Both revisions share the outline and every
-pin, so the chip floorplan does not change between them.
+srch is the WCDMA cell-search and path-search engine of the scanner receiver,
+built as one flat hard block in sky130hd with nine 512x32 SRAM macros. Its die
+is 2,707.56 x 1,683.68 um and its core 2,700.2 x 1,678.24 um. It runs on the
+core clock clk (75 MHz) and the front end's sample clock smp_clk (7.68 MHz, at
+most 9 MHz), which are asynchronous. Configuration and reports travel as
+packets on two 32-bit AXI4-Stream links.
 
-2 Pins and edges
+The block is built in two revisions in one outline with the same pins, so the
+chip floorplan and the routes to the block do not change between them. The
+figures in these notes come from run r11 for the base revision and run f01
+for the final revision, unless another run is named.
+
+2 Revisions
+===========
+
+The base revision is the block as first signed off. The final revision is the
+base with second-antenna pilot detection added to the path search (the
+specification, section 12). It is built as an ECO on the frozen base. make
+applies its patches to a copy of the base's sources and places and routes the
+result anew from the base's floorplan, which fixes the outline, the macros,
+the pins and the power grid.
+
+The first customer build takes the base revision. The final revision extends
+the PATH report to eight words, and the instrument maker has not yet approved
+that format.
+
+The table below lists what differs between the revisions as seen from outside
+the block.
+
+=========================== ============================ ==============================
+Item                        Base revision                Final revision
+=========================== ============================ ==============================
+Build                       ``make ...``                 ``make ... REVISION=final``
+BUILD register (0x01)       0x00000004                   0x00000104
+VER register bits 15:8      Read as zero                 div_thr, reset 24
+PATH report payload         7 words                      8 words
+Scan chains 1 to 7          2,591 flops each (run r11)   2,836 or 2,837 flops (run f01)
+Chip build                  First customer build         Not in the first build
+=========================== ============================ ==============================
+
+2.1 Extended PATH report
+------------------------
+
+In the final revision every path search sends a PATH report (type 0xA1) with
+eight payload words. Words 1 to 7 are those of the base, and word 8 carries
+the antenna-2 figures, taken over the detected paths like the Ec/Io of word 3.
+The format is given in the interface specification, section 6.4, and the
+figures are derived in the specification, section 12.3. Word 8 holds the
+fields below, and its other bits are zero.
+
+====== ====== ====================================================================
+Word   Bits   Field
+====== ====== ====================================================================
+8      31     Diversity flag (0 with no detected path)
+8      26:24  Number n+ of the dwell's six symbols with antenna-2 sign +1 (2 to 4)
+8      15:0   Antenna-2 Ec/Io in 1/256 dB, two's complement (0x8000 with no
+              detected path, an antenna-2 sum of 0 or a sample power of 0)
+====== ====== ====================================================================
+
+A receiver tells the two formats apart by the payload length in bits 23:16 of
+the report header, which is 7 in the base and 8 in the final revision. The
+revision field of BUILD (bits 15:8) confirms it, reading 0 in the base and 1
+in the final revision. A receiver that must take both revisions has to accept
+a PATH packet of nine words, header included. Every other report has the same format in
+both revisions, and its content differs only in reads of BUILD and VER and in
+the cycle stamps of path searches, which take one cycle more. The handshake,
+back-pressure and reset rules of the interface specification, sections 1.3
+and 6.6, apply to the longer report unchanged.
+
+3 Pins and edges
 ================
 
-The sample interface sits on the west edge, both AXI4-Stream links on the east
-edge, and clock, reset and scan on the south edge, with clk at the mouth of the
-channel between macro columns 1 and 2. The exact pin positions are in the
-block's LEF, and the pin comparison between the revisions is part of the
-hand-off.
+Both revisions have 101 signal pins and the two supply pins VDD and VSS. The
+sample interface sits on the west edge beside channel A, both stream links on
+the east edge beside the upper east column, and clock, reset and scan on the
+south edge. clk lies in the mouth of the channel between macro columns 1 and 2
+(x of 1,442.10 to 1,504.20 um). The north edge has no signal pin. South pins
+are met2 shapes 0.14 um wide and 0.49 um deep, and west and east pins are met3
+shapes 0.3 um wide and 0.8 um deep.
 
-3 Timing budgets
-================
+The table below lists every signal pin of both revisions from the final DEFs
+of runs r11 and f01. The position is the pin's centre along its edge, in um
+from the die's lower left corner (x on the south edge, y on the west and east
+edges), and the width is its extent along the edge. The table is generated
+into doc/pins.rst by scripts/pin_table.py, whose command stands at the head of
+that file.
 
-The budgets below count from the mean clock arrival at the block's registers,
-except the sample interface, which counts from smp_clk at its pin because the
-front end forwards the clock with the data.
+.. include:: pins.rst
 
-================== ========== ====================== ==============================
-Interface          Mode       Budget inside srch     Outside (driver and load)
-================== ========== ====================== ==============================
-s_axis, m_axis     func       5.3 ns input, output   buf_4 driver, 20 fF load
-smp_valid, i, q    func       55 ns from smp_clk pin buf_4 driver
-scan_in, scan_out  shift      10 ns at 20 MHz        buf_4 driver, 20 fF load
-clk, smp_clk                                         clkbuf_8 driver
-================== ========== ====================== ==============================
+The verdict on the comparison of the two revisions is the frozen check of the
+final revision's sign-off, which holds its ports, pins, pin order and outline
+to the base's final layout. The supply pins are described in section 8.
 
-The clock insertion delay inside the block is at most 3.5 ns to every flop and
-SRAM clock pin at the slow corner, so that it balances with the front end and
-the packet router on the same core clock.
+4 Clocks
+========
 
-4 Resets and test
-=================
+The table below gives the two clocks. Both clock pins are timed with a
+clkbuf_8 driver. The clocks are asynchronous, and the only crossings lie
+inside the block (the sample FIFO, the two reset crossings into it and the
+restart synchronizer), each bounded by the block's constraints to one clk
+period. The front end may stop smp_clk.
 
-rst_n and smp_rst_n are asynchronous and active low, with the minimum lengths
-of the interface specification. The packet router must drop a report that
-rst_n cut, and a configuration packet cut by rst_n must be sent again from its
-header. test_mode bypasses the reset synchronizers and must be static. Eight
-scan chains run at 20 MHz with scan_en high, chain 0 on smp_clk.
+========= ===== ======================= ============ ==================================
+Clock     Edge  Functional mode         Shift mode   Sinks, base (r11) / final (f01)
+========= ===== ======================= ============ ==================================
+clk       south 13.333 ns (75 MHz)      50 ns        18,137 / 19,854 flops and
+                                                     9 SRAM clk0 pins
+smp_clk   west  130.208 ns (7.68 MHz),  50 ns        100 flops
+                at most 9 MHz
+========= ===== ======================= ============ ==================================
 
-5 Power
+The clock insertion delay is the arrival from the clock pin at each sink,
+measured on the routed layout with extracted parasitics. It must stay at or
+below 3.5 ns at every corner and mode in both revisions, so that the block
+balances with the front end and the packet router on the same core clock.
+
+The table below gives the earliest, latest and mean insertion delay in ns for
+each revision, corner and mode. It is generated by scripts/insertion_table.py
+from the insertion reports that ``make check-insertion INSERTION_STAGE=route``
+writes for each revision.
+
+..
+   python3 scripts/insertion_table.py --revision base BASE_ROUTE r11
+      --revision final FINAL_ROUTE f01
+   BASE_ROUTE and FINAL_ROUTE are the route folders of the two revisions'
+   flow output.
+
+.. generated by scripts/insertion_table.py from the insertion reports of each routed layout
+
+=========== ============ ===== ===================== ===================== =====================
+Revision    Corner       Mode  clk flops             clk SRAM clk0         smp_clk flops
+=========== ============ ===== ===================== ===================== =====================
+base (r11)  ss_100C_1v60 func  2.865 / 3.171 / 2.962 2.836 / 3.022 / 2.919 0.596 / 0.601 / 0.599
+base (r11)  ss_100C_1v60 shift 2.865 / 3.171 / 2.962 2.836 / 3.022 / 2.919 0.596 / 0.601 / 0.599
+base (r11)  tt_025C_1v80 func  1.656 / 1.813 / 1.719 1.643 / 1.756 / 1.693 0.355 / 0.360 / 0.358
+base (r11)  tt_025C_1v80 shift 1.656 / 1.813 / 1.719 1.643 / 1.756 / 1.693 0.355 / 0.360 / 0.358
+base (r11)  ff_n40C_1v95 func  1.148 / 1.265 / 1.202 1.141 / 1.221 / 1.175 0.259 / 0.263 / 0.261
+base (r11)  ff_n40C_1v95 shift 1.148 / 1.265 / 1.202 1.141 / 1.221 / 1.175 0.259 / 0.263 / 0.261
+final (f01) ss_100C_1v60 func  2.849 / 3.111 / 2.954 2.820 / 2.912 / 2.867 0.865 / 0.877 / 0.873
+final (f01) ss_100C_1v60 shift 2.849 / 3.111 / 2.954 2.820 / 2.912 / 2.867 0.865 / 0.877 / 0.873
+final (f01) tt_025C_1v80 func  1.630 / 1.807 / 1.708 1.628 / 1.684 / 1.654 0.520 / 0.528 / 0.525
+final (f01) tt_025C_1v80 shift 1.630 / 1.807 / 1.708 1.628 / 1.684 / 1.654 0.520 / 0.528 / 0.525
+final (f01) ff_n40C_1v95 func  1.133 / 1.274 / 1.197 1.132 / 1.174 / 1.150 0.369 / 0.378 / 0.376
+final (f01) ff_n40C_1v95 shift 1.133 / 1.274 / 1.197 1.132 / 1.174 / 1.150 0.369 / 0.378 / 0.376
+=========== ============ ===== ===================== ===================== =====================
+
+The latest arrival, 3.171 ns to the clk flops at ss_100C_1v60 in run r11,
+stays under the cap. The two modes give equal figures, as both time the same
+tree. Every clk arrival of the final revision lies within 0.11 ns of the
+base's, while its smp_clk tree is about 0.27 ns longer at the slow corner
+(mean 0.873 ns against 0.599 ns).
+
+5 Port budgets
+==============
+
+The budgets are the external delays that the block's constraints allow
+outside srch. They count from the mean clock arrival at the block's port
+registers of the port's clock, except the sample inputs in the functional
+mode, which count from smp_clk at its pin because the front end forwards the
+clock with the data. The table below gives them by interface and mode.
+
+=============================== ====== ========================= ============== ==============
+Ports                           Mode   Counted from              Input max/min  Output max/min
+=============================== ====== ========================= ============== ==============
+s_axis_*, m_axis_*              both   clk at the registers      5.3 / 0 ns     5.3 / 0 ns
+rst_n                           both   clk at the registers      5.3 / 0 ns
+scan_in[1:7], scan_out[1:7]     func   clk at the registers      5.3 / 0 ns     5.3 / 0 ns
+scan_in[1:7], scan_out[1:7]     shift  clk at the registers      10 / 0 ns      10 / 0 ns
+smp_valid, smp_i, smp_q         func   smp_clk at its pin        55 / 0 ns
+smp_valid, smp_i, smp_q         shift  smp_clk at the registers  5.3 / 0 ns
+smp_rst_n                       both   smp_clk at the registers  5.3 / 0 ns
+scan_in[0], scan_out[0]         func   smp_clk at the registers  5.3 / 0 ns     5.3 / 0 ns
+scan_in[0], scan_out[0]         shift  smp_clk at the registers  10 / 0 ns      10 / 0 ns
+=============================== ====== ========================= ============== ==============
+
+Every data input is timed with a buf_4 driver and every output with a 20 fF
+load. Setup is timed at ss_100C_1v60 and hold at ff_n40C_1v95, with 0.4 ns
+setup and 0.05 ns hold uncertainty and a 5% on-chip variation derate. scan_en
+and test_mode carry no budget. They are constants of the mode, low in the
+functional mode and high in the shift mode.
+
+6 Resets
+========
+
+rst_n and smp_rst_n are asynchronous and active low. Each is asserted
+asynchronously and released through a two-flop synchronizer in its own
+domain, and rst_n reaches both domains. The table below gives their minimum
+low times, which the interface specification, section 1.2, derives.
+
+=========== ========= ================================ =============================
+Reset       Domain    Clears                           Minimum low time
+=========== ========= ================================ =============================
+rst_n       clk       Core, sample FIFO and sample     3 clk periods (40 ns)
+                      capture registers
+smp_rst_n   smp_clk   Sample capture registers and     2 smp_clk periods (260.4 ns)
+                      FIFO, and restarts the search
+=========== ========= ================================ =============================
+
+s_axis_tready and m_axis_tvalid are low while the core is in reset. A report
+that rst_n cuts ends without tlast, and the packet router must drop it. A
+configuration packet that rst_n cuts must be sent again from its header. With
+smp_clk stopped, the sample side stays in reset after rst_n is released and
+the core runs without samples. test_mode bypasses the reset synchronizers and
+must be held low in operation. These rules are the same in both revisions.
+
+7 Scan
+======
+
+Every flop is a scan flop on one of eight chains, and chain n runs from
+scan_in[n] to scan_out[n]. Chain 0 holds the smp_clk flops and chains 1 to 7
+the clk flops, so no chain crosses a clock domain. The shift mode holds
+scan_en and test_mode high. scan_en is the test enable of every clock gate,
+and test_mode lets the tester drive both resets at their pins. Both clocks
+shift at 50 ns (20 MHz).
+
+The chains are stitched by placement in each layout, so their order and
+lengths differ between the revisions, and each revision needs patterns of its
+own netlist. The table below gives the chain lengths in flops from the
+floorplan checks of runs r11 and f01.
+
+====== ======== ============== ==============
+Chain  Clock    Base (r11)     Final (f01)
+====== ======== ============== ==============
+0      smp_clk  100            100
+1      clk      2,591          2,836
+2      clk      2,591          2,836
+3      clk      2,591          2,836
+4      clk      2,591          2,837
+5      clk      2,591          2,836
+6      clk      2,591          2,836
+7      clk      2,591          2,837
+Total           18,237         19,954
+====== ======== ============== ==============
+
+8 Power
 =======
 
-The block's supplies are its met5 straps, which belong to the chip grid. The
-chip grid must feed them with the static drop inside the block under 3% per
-rail at the workload's power and 3 mW per SRAM. Sign-off feeds each strap only
-at its west and east ends, where the chip grid enters the block.
+The workload's power at tt_025C_1v80 was 94.5 mW in the base's sign-off of
+run r09. The figures of the current runs are in the README's status table.
 
-6 Hand-off views
+The supplies VDD and VSS are the block's met5 straps, which belong to the chip
+grid. They run east to west over the whole core, macros included, and are
+1.6 um wide. VDD has 61 straps and VSS 62, each net at a pitch of 27.2 um,
+interleaved. The SRAM rings
+(vccd1, vssd1) join VPWR and VGND through them. The straps are the same in
+the final DEFs of runs r11 and f01.
+
+The static IR drop inside the block must stay within 3% per rail (54 mV at
+1.8 V). Sign-off feeds each strap only at its west and east ends, 1.0 um
+inside them (x of 4.68 and 2,702.88 um), with 122 feed points on VDD and 124
+on VSS, because the chip grid enters the block there. The chip grid must
+therefore connect to both ends of every strap. Fed this way, the worst drop
+was 0.28% in run r09.
+
+8.1 Estimates
+-------------
+
+The SRAM macro has a typical timing view only and no power view. The
+following figures therefore rest on estimates:
+
+* Timing through the SRAM takes its typical view at every corner, derated by
+  10% instead of 5%, so paths through it are estimates at ss_100C_1v60 and
+  ff_n40C_1v95.
+* The hand-off Liberty models of those two corners carry the SRAM's typical
+  timing.
+* Power and IR drop take 3 mW for each SRAM, 27 mW for the nine.
+
+9 Hand-off views
 ================
 
-make handoff writes the views below from the final layout into
-build/flow/handoff. Parasitics come from the platform's extraction rules, and
-the Liberty views of each corner from that corner's SPEF, with the SRAMs'
-typical timing at every corner.
+``make handoff`` writes the base's hand-off views and ``make handoff
+REVISION=final`` those of the final revision, each into the handoff folder of
+its revision's flow output. They are made from the routed layout, with
+parasitics extracted at each corner by the kit's rules for that corner (max,
+nominal and min RC). The table below lists the files.
 
 ================================ ============================================
 File                             Content
@@ -76,14 +292,34 @@ File                             Content
 srch.gds                         Layout with the SRAMs merged
 srch.v                           Final netlist, scan included
 srch.lef                         Abstract with pins and blockages
-srch_CORNER.lib                  Timing view for ss_100C_1v60, tt_025C_1v80
+srch_CORNER.lib                  Timing model for ss_100C_1v60, tt_025C_1v80
                                  and ff_n40C_1v95
 srch_CORNER.spef                 Parasitics of each corner
-srch_func.sdc, srch_shift.sdc    Constraints of both modes
+srch_MODE_CORNER.sdc             Stand-alone constraints of the func and
+                                 shift modes at each corner
 ================================ ============================================
 
-7 Status
-========
+The project's SDCs take the mean clock arrival at the port registers from a
+file of the sign-off installation, which chip integration does not have. The
+hand-off SDCs stand alone and carry the measured figures instead. For each
+mode and corner the timer reads the project's SDC on the routed layout with
+that corner's parasitics and writes it back, with each port budget counted
+from the register nearest the mean arrival at that corner, named as a plain
+reference pin. The head of each file lists the measured mean arrival of each
+clock. One file per mode and corner is needed, because no single smp_clk
+register of the base lies within 5 ps of the mean at all three corners. make
+handoff then times every port with the project's and the hand-off SDCs at
+each corner and mode, and fails if their slacks differ by more than 5 ps. On
+the base's layout of run r11 every difference was 0.00 ps. The Liberty models
+are made from the functional constraints without driving cells, since a
+model would count the driver into every arc.
+
+The LEF abstract and the Liberty models of both revisions are also committed
+in the views folder of the repository, and the sign-off compares them with
+the views that make handoff builds.
+
+10 Status
+=========
 
 These notes hold for the design as specified. Measured figures, and what is
 closed and what is open, are in the README and the run records.
