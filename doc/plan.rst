@@ -488,16 +488,22 @@ libraries' own aim of 163 ps the builder made 2,745 buffers in up to 15 levels,
 and the routed insertion reached 3.26 ns (run r08). At 180 ps it made 1,570
 buffers in 10 to 13 levels. Sign-off caps the clock-pin slew at 150 ps at the
 typical corner, where slews are about 1.6 times shorter than at the slow one.
-The table below gives the insertion delay of the routed tree with extracted
-wires (run r09).
+The table below gives the insertion delay of the routed trees with extracted
+wires (runs r11 and f01). The base's tree varied between layouts. After the
+scheduler change its first layout reached 3.171 ns with 2,055 buffers in up
+to 14 levels, and the layout with the recoded request entries 2.962 ns (run
+record r11).
 
-============= ================= ========= =================
-Corner        clk, every sink   Spread    SRAM clk0 pins
-============= ================= ========= =================
-ss_100C_1v60  2.518 to 2.810 ns 0.293 ns  2.518 to 2.741 ns
-tt_025C_1v80  1.455 to 1.618 ns 0.164 ns  1.455 to 1.545 ns
-ff_n40C_1v95  0.999 to 1.142 ns 0.143 ns  0.999 to 1.057 ns
-============= ================= ========= =================
+=============== ============= ================= ========= =================
+Revision        Corner        clk, every sink   Spread    SRAM clk0 pins
+=============== ============= ================= ========= =================
+Base (r11)      ss_100C_1v60  2.651 to 2.962 ns 0.311 ns  2.651 to 2.775 ns
+Base (r11)      tt_025C_1v80  1.534 to 1.699 ns 0.165 ns  1.534 to 1.588 ns
+Base (r11)      ff_n40C_1v95  1.061 to 1.175 ns 0.114 ns  1.061 to 1.087 ns
+Final (f01)     ss_100C_1v60  2.960 to 3.186 ns 0.226 ns  2.960 to 3.039 ns
+Final (f01)     tt_025C_1v80  1.687 to 1.857 ns 0.170 ns  1.687 to 1.766 ns
+Final (f01)     ff_n40C_1v95  1.160 to 1.301 ns 0.141 ns  1.160 to 1.231 ns
+=============== ============= ================= ========= =================
 
 9 Power grid
 ============
@@ -814,8 +820,12 @@ signature needs and lets the added logic take its room in channel B.
 
 The added logic is placed with the energy unit at the east end of channel B
 and in the lower east column, which both stay at or below 65% density
-(design review finding 5). The clock insertion cap of 3.5 ns holds in both
-revisions.
+(design review finding 5). In run f01 they measure 54.8% and 54.4%, and the
+final revision fills 47.8% of the core less the macros, 0.8 points over the
+47% at which the outline was set, because the added logic came to 8.8% of
+the base instead of 8% and the scheduler change of run r11 added about 0.5
+points. The clock insertion cap of 3.5 ns holds in both revisions (section
+8).
 
 The final revision's testbench adds cells with and without transmit diversity,
 an antenna 2 at 10 dB below antenna 1 at four relative phases, windows whose

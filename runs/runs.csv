@@ -15,3 +15,4 @@ r08_outline_at_freeze,base,2026-12-24,detailed route,0.81,0.00,0.12,0,0,855105,8
 r09_frozen_outline,base,2026-12-24,final (sign-off),0.80,0.00,0.12,0,0,854231,81300,c4c50aa
 r10_signoff_pass,base,2026-12-24,final (sign-off),0.80,0.00,0.12,0,0,854231,81300,be90d1b
 r10_make_signoff_clean_clone,base,2026-12-24,final (sign-off),0.80,0.00,0.12,0,0,854231,81300,4e60f1d
+r11_scheduler_fix,base,2026-12-24,final (sign-off),0.22,0.00,0.12,0,0,865376,82918,2dddc05
