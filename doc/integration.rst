@@ -142,25 +142,25 @@ writes for each revision.
 =========== ============ ===== ===================== ===================== =====================
 Revision    Corner       Mode  clk flops             clk SRAM clk0         smp_clk flops
 =========== ============ ===== ===================== ===================== =====================
-base (r11)  ss_100C_1v60 func  2.865 / 3.171 / 2.962 2.836 / 3.022 / 2.919 0.596 / 0.601 / 0.599
-base (r11)  ss_100C_1v60 shift 2.865 / 3.171 / 2.962 2.836 / 3.022 / 2.919 0.596 / 0.601 / 0.599
-base (r11)  tt_025C_1v80 func  1.656 / 1.813 / 1.719 1.643 / 1.756 / 1.693 0.355 / 0.360 / 0.358
-base (r11)  tt_025C_1v80 shift 1.656 / 1.813 / 1.719 1.643 / 1.756 / 1.693 0.355 / 0.360 / 0.358
-base (r11)  ff_n40C_1v95 func  1.148 / 1.265 / 1.202 1.141 / 1.221 / 1.175 0.259 / 0.263 / 0.261
-base (r11)  ff_n40C_1v95 shift 1.148 / 1.265 / 1.202 1.141 / 1.221 / 1.175 0.259 / 0.263 / 0.261
-final (f01) ss_100C_1v60 func  2.849 / 3.111 / 2.954 2.820 / 2.912 / 2.867 0.865 / 0.877 / 0.873
-final (f01) ss_100C_1v60 shift 2.849 / 3.111 / 2.954 2.820 / 2.912 / 2.867 0.865 / 0.877 / 0.873
-final (f01) tt_025C_1v80 func  1.630 / 1.807 / 1.708 1.628 / 1.684 / 1.654 0.520 / 0.528 / 0.525
-final (f01) tt_025C_1v80 shift 1.630 / 1.807 / 1.708 1.628 / 1.684 / 1.654 0.520 / 0.528 / 0.525
-final (f01) ff_n40C_1v95 func  1.133 / 1.274 / 1.197 1.132 / 1.174 / 1.150 0.369 / 0.378 / 0.376
-final (f01) ff_n40C_1v95 shift 1.133 / 1.274 / 1.197 1.132 / 1.174 / 1.150 0.369 / 0.378 / 0.376
+base (r11)  ss_100C_1v60 func  2.724 / 2.962 / 2.824 2.651 / 2.775 / 2.711 1.093 / 1.129 / 1.114
+base (r11)  ss_100C_1v60 shift 2.724 / 2.962 / 2.824 2.651 / 2.775 / 2.711 1.093 / 1.129 / 1.114
+base (r11)  tt_025C_1v80 func  1.576 / 1.699 / 1.628 1.534 / 1.588 / 1.562 0.635 / 0.666 / 0.663
+base (r11)  tt_025C_1v80 shift 1.576 / 1.699 / 1.628 1.534 / 1.588 / 1.562 0.635 / 0.666 / 0.663
+base (r11)  ff_n40C_1v95 func  1.085 / 1.175 / 1.128 1.061 / 1.087 / 1.073 0.440 / 0.476 / 0.469
+base (r11)  ff_n40C_1v95 shift 1.085 / 1.175 / 1.128 1.061 / 1.087 / 1.073 0.440 / 0.476 / 0.469
+final (f01) ss_100C_1v60 func  2.981 / 3.186 / 3.056 2.960 / 3.039 / 3.010 0.877 / 0.893 / 0.887
+final (f01) ss_100C_1v60 shift 2.981 / 3.186 / 3.056 2.960 / 3.039 / 3.010 0.877 / 0.893 / 0.887
+final (f01) tt_025C_1v80 func  1.706 / 1.857 / 1.768 1.687 / 1.766 / 1.736 0.529 / 0.541 / 0.537
+final (f01) tt_025C_1v80 shift 1.706 / 1.857 / 1.768 1.687 / 1.766 / 1.736 0.529 / 0.541 / 0.537
+final (f01) ff_n40C_1v95 func  1.166 / 1.301 / 1.235 1.160 / 1.231 / 1.202 0.376 / 0.387 / 0.384
+final (f01) ff_n40C_1v95 shift 1.166 / 1.301 / 1.235 1.160 / 1.231 / 1.202 0.376 / 0.387 / 0.384
 =========== ============ ===== ===================== ===================== =====================
 
-The latest arrival, 3.171 ns to the clk flops at ss_100C_1v60 in run r11,
-stays under the cap. The two modes give equal figures, as both time the same
-tree. Every clk arrival of the final revision lies within 0.11 ns of the
-base's, while its smp_clk tree is about 0.27 ns longer at the slow corner
-(mean 0.873 ns against 0.599 ns).
+The latest arrival, 3.186 ns to the clk flops at ss_100C_1v60 in run f01,
+stays under the cap, and the base's latest is 2.962 ns. The two modes give
+equal figures, as both time the same tree. The final revision's clk tree
+arrives up to 0.23 ns later than the base's, and its smp_clk tree about
+0.23 ns earlier at the slow corner.
 
 5 Port budgets
 ==============
@@ -247,8 +247,8 @@ Total           18,237         19,954
 8 Power
 =======
 
-The workload's power at tt_025C_1v80 was 94.5 mW in the base's sign-off of
-run r09. The figures of the current runs are in the README's status table.
+The workload's power at tt_025C_1v80 is 96.0 mW for the base (run r11) and
+98.4 mW for the final revision (run f01), with 3 mW taken for each SRAM.
 
 The supplies VDD and VSS are the block's met5 straps, which belong to the chip
 grid. They run east to west over the whole core, macros included, and are
@@ -262,7 +262,7 @@ The static IR drop inside the block must stay within 3% per rail (54 mV at
 inside them (x of 4.68 and 2,702.88 um), with 122 feed points on VDD and 124
 on VSS, because the chip grid enters the block there. The chip grid must
 therefore connect to both ends of every strap. Fed this way, the worst drop
-was 0.28% in run r09.
+was 0.29% in run r11 and 0.29% in run f01.
 
 8.1 Estimates
 -------------

@@ -16,3 +16,4 @@ r09_frozen_outline,base,2026-12-24,final (sign-off),0.80,0.00,0.12,0,0,854231,81
 r10_signoff_pass,base,2026-12-24,final (sign-off),0.80,0.00,0.12,0,0,854231,81300,be90d1b
 r10_make_signoff_clean_clone,base,2026-12-24,final (sign-off),0.80,0.00,0.12,0,0,854231,81300,4e60f1d
 r11_scheduler_fix,base,2026-12-24,final (sign-off),0.22,0.00,0.12,0,0,865376,82918,2dddc05
+f01_final_revision,final,2026-12-24,final (sign-off),1.24,0.00,0.13,0,0,941160,88636,2dddc05
