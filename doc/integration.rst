@@ -20,7 +20,9 @@ packets on two 32-bit AXI4-Stream links.
 The block is built in two revisions in one outline with the same pins, so the
 chip floorplan and the routes to the block do not change between them. The
 figures in these notes come from run r11 for the base revision and run f01
-for the final revision, unless another run is named.
+for the final revision, unless another run is named. Release 1.0 (runs r12
+and f02, commit 2145ab3) rebuilt both layouts byte for byte, so the figures
+hold for the release.
 
 2 Revisions
 ===========

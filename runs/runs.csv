@@ -17,3 +17,5 @@ r10_signoff_pass,base,2026-12-24,final (sign-off),0.80,0.00,0.12,0,0,854231,8130
 r10_make_signoff_clean_clone,base,2026-12-24,final (sign-off),0.80,0.00,0.12,0,0,854231,81300,4e60f1d
 r11_scheduler_fix,base,2026-12-24,final (sign-off),0.22,0.00,0.12,0,0,865376,82918,2dddc05
 f01_final_revision,final,2026-12-24,final (sign-off),1.24,0.00,0.13,0,0,941160,88636,2dddc05
+r12_release_1_0,base,2026-12-24,final (release sign-off),0.22,0.00,0.12,0,0,865376,82918,2145ab3
+f02_release_1_0,final,2026-12-24,final (release sign-off),1.24,0.00,0.13,0,0,941160,88636,2145ab3
