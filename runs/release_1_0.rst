@@ -124,7 +124,37 @@ r12_worst_paths.rst and f02_worst_paths.rst, written by
 scripts/worst_paths.py from the run's timing reports. They equal those of
 runs r11 and f01, as the layouts do.
 
-4 Not covered
+4 Make targets
+==============
+
+After the release run, every make target that the README names was run once
+more in the same clone, on the release's build, with the results below. Each
+exited with 0. make cases wrote the committed cases again with no difference,
+and make handoff-commit left views/ unchanged. make picture and make
+picture-cts gave pictures that differed from the committed ones, which had
+been drawn from an earlier layout, so they were committed from this clone.
+
+=========================== =====================================================
+Targets                     Result
+=========================== =====================================================
+cases, eco-tree             exit 0, no file changed
+picture, picture-cts        exit 0, doc/srch_placed.png and
+                            doc/srch_clock_tree.png drawn again
+picture-route               exit 0, no file changed
+scan-shift, four-state      exit 0, SCAN PASS and BENCH PASS
+cts, grt, route             exit 0, nothing to redo
+timing-cts, timing-grt,     exit 0
+timing-route
+check-insertion             exit 0
+check-insertion-fails       exit 0 (the check fails against 0.5 ns, as it must)
+check-ties, power-sources   exit 0
+handoff-commit              exit 0, no file changed
+=========================== =====================================================
+
+make ci and make signoff-final were not run separately, since CI and the
+release run cover them.
+
+5 Not covered
 =============
 
 The bench-time target of 40 s for both benches is not a check of the sign-off
