@@ -843,6 +843,37 @@ def gaps(dpg):
     return case
 
 
+def reset_pick(dpg):
+    case = Case("reset_pick", dpg, 21, "rst_n in a peak pick, then SEARCH as that pick would end", SEARCH_SMP)
+    cells = [dl.Cell(137, 23456, cpich=0.55, psc=0.8, ssc=0.5, data=0.5, data_seed=91)]
+    case.segment(cells, noise=1.4)
+    case.samples(20)
+    case.search_round("SEARCH cut by rst_n while it picks")
+
+    # rst_n in the pick, which follows step 1 at n = 510 to 5,629
+    case.samples_to(510 + SLOT_SAMPLES + 150)
+
+    # The phase of 198 cycles puts the release 2,573 cycles before the
+    # scheduler enters step 1 for the next SEARCH, a figure read from a probe
+    # of the RTL (fourth mutant run record, section 2). A peak picker that kept
+    # its state through the reset would end its pick in that cycle and end the
+    # new step 1 at once. A change to the pick's length or to the SEARCH path
+    # moves that cycle, and the case then no longer catches such a picker.
+    case.reset(1, 3, 198)
+    case.segment(cells, noise=1.4)
+    case.samples(300)
+    case.search_round("SEARCH as the cut pick would end")
+    case.samples(40)
+    case.abort("ABORT before step 1 ends")
+    case.samples(20)
+    case.read(srch.REG_STATUS, 1, "READ of STATUS")
+    case.samples(20)
+    case.finish()
+
+    case.require([r.kind for r, _ in case.merged] == [srch.RPT_REG_DATA], "reports other than the READ's")
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "search": search_case,
@@ -854,7 +885,12 @@ BUILDERS = {
     "backpressure": backpressure,
     "config": config,
     "gaps": gaps,
+    "reset_pick": reset_pick,
 }
+
+# tests/cases/README.rst is locked as it stood at release 1.0, so a case added
+# later is described in its run record instead.
+README_LEFT_OUT = ("reset_pick",)
 
 
 # --------------------------------------------------------------------------
@@ -1080,7 +1116,8 @@ def main():
             case.print_trace()
         built.append(case)
     if set(args.names) == set(BUILDERS):
-        (args.out / "README.rst").write_text(readme(built, args.desp_per_gen))
+        listed = [case for case in built if case.name not in README_LEFT_OUT]
+        (args.out / "README.rst").write_text(readme(listed, args.desp_per_gen))
         print("total lines %d" % sum(c.line for c in built))
 
 
