@@ -43,7 +43,8 @@
       "+test=reset_both",
       "+test=backpressure",
       "+test=config",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=reset_pick"
     ]
   },
   "spec": "doc/plan.rst",
