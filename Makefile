@@ -58,6 +58,16 @@ function: $(DESIGN_READY)
 function-final: $(ECO_LOG)
 	$(SIGNOFF) run $(FINAL_CONFIG) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/final_ci
 
+# Unit miters of mutant survivors against the unmutated RTL. The second
+# target runs the same flow on a mutant that the bench catches, where the
+# miter must fail.
+.PHONY: mutant-proofs mutant-proofs-fail
+mutant-proofs: $(DESIGN_READY)
+	$(PYTHON) scripts/mutant_proof.py --rtl $(DESIGN_PREFIX)rtl --out $(BUILD)/$(OUT_PREFIX)mutant_proof
+
+mutant-proofs-fail:
+	$(PYTHON) scripts/mutant_proof.py --negative --out $(BUILD)/mutant_proof_fail
+
 # Continuous integration: function, placement flow, equivalence and early checks
 ci: model-test function ci-flow equivalence early check-floorplan check-floorplan-fails function-final
 
