@@ -36,7 +36,9 @@ module srch_sram_512x32 (
 
   assign macro_clk_en = cs | deselect_pending;
 
-  deselect_after_access: assert property (@(posedge clk) disable iff (!rst_n) !(deselect_pending && !macro_clk_en));
+  // The check takes cs of the cycle before by $past, not from the register
+  // that it checks.
+  deselect_after_access: assert property (@(posedge clk) disable iff (!rst_n) !($past(cs) && !macro_clk_en));
 
   srch_clock_gate u_macro_gate (
     .clk         (clk),
