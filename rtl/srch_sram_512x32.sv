@@ -47,7 +47,10 @@ module srch_sram_512x32 (
     .gated_clk   (macro_clk)
   );
 
-  // port 0 only
+  // Port 0 only. Port 1 is unused, and its clock is held high: the macro
+  // enables port 1's word line and sense amplifier only while clk1 is low and
+  // its registered select is on, and with no clk1 edge that register keeps
+  // its power-up value. A high clk1 keeps both off whatever that value is.
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
     .clk0   (macro_clk),
     .csb0   (~cs),
@@ -56,7 +59,7 @@ module srch_sram_512x32 (
     .addr0  (addr),
     .din0   (wdata),
     .dout0  (macro_dout),
-    .clk1   (1'b0),
+    .clk1   (1'b1),
     .csb1   (1'b1),
     .addr1  (9'd0),
     .dout1  ()
