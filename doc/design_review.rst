@@ -163,8 +163,8 @@ the testbench's plusargs (``+test=NAME``).
    * - 28
      - Port 1 (clk1 tied low, csb1 tied high) never registers its select, which may power up on
      - Medium
-     - Open: it dates from release 1.0 and rests on reading the macro's netlist. Clocking port 1 from the macro's gate would fix it and changes the tie check and the macro's timing arcs
-     - None yet; listed in the README
+     - clk1 is tied high. The macro's netlist (control_logic_r) enables the port-1 word line and sense amplifier through clk1 low AND the registered select, so both stay off whatever the select register holds (plan section 4)
+     - make check-ties (99 port-1 pins on tie nets, routed) and the whole sign-off of both revisions after the change; no simulation model shows the word line
    * - 29
      - The SRAM saving rests on a Liberty view that gives an idle clk0 edge the same power as a read or write
      - Medium

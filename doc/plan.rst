@@ -330,7 +330,10 @@ while the next symbol accumulates.
 ==========
 
 Every macro sits behind srch_sram_512x32 and uses port 0 only. Port 1 is held
-deselected. Read data leaves the macro after the falling edge and goes straight
+deselected with its clock high. The macro turns port 1's word line and sense
+amplifier on only while clk1 is low and its registered select is on, and with
+no clk1 edge that register keeps its power-up value, so a high clk1 keeps
+port 1 off whatever that value is. Read data leaves the macro after the falling edge and goes straight
 into a register beside the macro, clocked through a clock gate that opens in
 the cycle after a read, so the register holds its data until the next read.
 The word layouts are given below.
