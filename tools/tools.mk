@@ -62,6 +62,9 @@ EQUIV_RUN = $(TOOLS_DIR)/equivalence.sh $(1) $(2) $(3) '$(4)' '$(SYNTH_LIBS)' $(
 # four-state run of one testbench case: $(1) file list, $(2) plusargs
 FOUR_STATE_RUN = $(SIM_TOOL) sim -f $(1) --top srch_tb --seed 1 $(2)
 
+# a failed concurrent assertion in the simulator's log, group 1 its scope
+SIM_ASSERT_FAILED = \[ProcAssertFail\] concurrent assertion failed\s+Time: \S+\s+Scope: (\S+)
+
 # scan flush of a layout netlist: $(1) file list, $(2) plusargs
 SCAN_SHIFT_RUN = $(SIM_TOOL) sim -f $(1) --top scan_shift_tb --seed 1 -nospecify $(2)
 
