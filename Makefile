@@ -76,6 +76,27 @@ mutant-proofs: $(DESIGN_READY)
 mutant-proofs-fail:
 	$(PYTHON) scripts/mutant_proof.py --negative --out $(BUILD)/mutant_proof_fail
 
+# Every concurrent assertion of the RTL must fail in its bench case on a copy
+# with one line broken, and the unedited copy must pass the same cases. The
+# second target gives one edit that changes nothing and one that breaks the
+# design but not its assertion's rule, where the check must fail.
+ASSERT_RUN    = $(call FOUR_STATE_RUN,@files@,+test=@case@ +period_ns=13.333)
+ASSERT_MODELS = $(DESIGN_PREFIX)tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv $(KIT_VLOG)/primitives.v \
+                $(KIT_VLOG)/sky130_fd_sc_hd.v +define+FUNCTIONAL
+ASSERT_CHECK  = $(PYTHON) scripts/assertion_fails.py --revision $(REVISION) --tree $(or $(DESIGN_PREFIX),.) \
+                --run '$(ASSERT_RUN)' --failed '$(SIM_ASSERT_FAILED)' --models $(ASSERT_MODELS)
+
+.PHONY: assertion-fails assertion-fails-fail
+assertion-fails: $(DESIGN_READY)
+	$(ASSERT_CHECK) --out $(BUILD)/$(OUT_PREFIX)assertion_fails
+
+assertion-fails-fail: $(DESIGN_READY)
+	! $(ASSERT_CHECK) --negative --out $(BUILD)/$(OUT_PREFIX)assertion_fails_fail
+	@grep "^FAIL  deselect_after_access" $(BUILD)/$(OUT_PREFIX)assertion_fails_fail/report.txt
+	@grep "^FAIL  load_between_chips" $(BUILD)/$(OUT_PREFIX)assertion_fails_fail/report.txt
+	@grep -q "^PASS  control" $(BUILD)/$(OUT_PREFIX)assertion_fails_fail/report.txt
+	@echo "the check failed on both edits that keep their rule, as it must"
+
 # Continuous integration: function, placement flow, equivalence and early checks
 ci: model-test function ci-flow equivalence early check-floorplan check-floorplan-fails function-final
 
