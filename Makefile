@@ -86,9 +86,13 @@ ASSERT_MODELS = $(DESIGN_PREFIX)tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv $
 ASSERT_CHECK  = $(PYTHON) scripts/assertion_fails.py --revision $(REVISION) --tree $(or $(DESIGN_PREFIX),.) \
                 --run '$(ASSERT_RUN)' --failed '$(SIM_ASSERT_FAILED)' --models $(ASSERT_MODELS)
 
-.PHONY: assertion-fails assertion-fails-fail
+.PHONY: assertion-fails assertion-fails-fail assertion-survey
 assertion-fails: $(DESIGN_READY)
 	$(ASSERT_CHECK) --out $(BUILD)/$(OUT_PREFIX)assertion_fails
+
+# the same edits on every case of the bench, to show which cases reach each rule
+assertion-survey: $(DESIGN_READY)
+	$(ASSERT_CHECK) --survey --out $(BUILD)/$(OUT_PREFIX)assertion_survey
 
 assertion-fails-fail: $(DESIGN_READY)
 	! $(ASSERT_CHECK) --negative --out $(BUILD)/$(OUT_PREFIX)assertion_fails_fail

@@ -319,6 +319,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=600, help="seconds of one simulation")
     parser.add_argument("--negative", action="store_true", help="edits that must not pass")
+    parser.add_argument("--survey", action="store_true", help="each edit on every case of the bench")
     args = parser.parse_args()
 
     if "@files@" not in args.run or "@case@" not in args.run:
@@ -363,17 +364,35 @@ def main():
     control = out / "control"
     make_copy(tree, control, None)
     write_file_list(tree, control, args.models)
-    cases = sorted({edit["case"] for _, edit, _ in items})
+    if args.survey:
+        bench = json.loads((tree / "design.json").read_text())["bench"]["plusargs"]
+        cases = [word.split("=", 1)[1] for word in bench if word.startswith("+test=")]
+    else:
+        cases = sorted({edit["case"] for _, edit, _ in items})
 
     jobs = max(1, min(args.jobs, 4))
     start = time.time()
     with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
         control_runs = {case: pool.submit(simulate, args.run, control, case, args.timeout) for case in cases}
-        item_runs = [(name, edit, pool.submit(simulate, args.run, folder, edit["case"], args.timeout))
-                     for name, edit, folder in items]
+        item_runs = {(name, case): pool.submit(simulate, args.run, folder, case, args.timeout)
+                     for name, edit, folder in items for case in (cases if args.survey else [edit["case"]])}
 
-        for name, edit, future in item_runs:
-            code, text, seconds = future.result()
+        for name, edit, _ in items:
+            if args.survey:
+                caught_in = []
+                for case in cases:
+                    code, text, _ = item_runs[name, case].result()
+                    if code not in (None, 0) and name in failed_assertions(text, pattern):
+                        caught_in.append(case)
+                caught = edit["case"] in caught_in
+                failures += not caught
+                caught_count += caught
+                lines.append("%s  %-22s %-13s caught in %d of %d cases: %s" % (
+                    "PASS" if caught else "FAIL", name, edit["case"], len(caught_in), len(cases),
+                    " ".join(caught_in) or "none"))
+                continue
+
+            code, text, seconds = item_runs[name, edit["case"]].result()
             caught = code not in (None, 0) and name in failed_assertions(text, pattern)
             failures += not caught
             caught_count += caught
