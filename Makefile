@@ -102,7 +102,7 @@ assertion-fails-fail: $(DESIGN_READY)
 	@echo "the check failed on both edits that keep their rule, as it must"
 
 # Continuous integration: function, placement flow, equivalence and early checks
-ci: model-test function ci-flow equivalence early check-floorplan check-floorplan-fails function-final
+ci: model-test function assertion-fails ci-flow equivalence early check-floorplan check-floorplan-fails function-final
 
 # Short four-state run: the bench fails if a control output is unknown
 # after reset. The final revision's bench runs in the patched copy, where
