@@ -224,8 +224,8 @@ equivalence-routed: $(EQUIV_DIR)/reference.v $(EQUIV_DIR)/final_netlist.v
 # record equivalence_points). Each register's next state in the routed
 # netlist is proved equal to that of the RTL as the sign-off reads it, from
 # the registers that it reads, with scan_en held at 0.
-POINTS_BOTH  = u_energy.high_low_i u_energy.high_low_q u_ssc_corr.high_low_i u_ssc_corr.high_low_q
-POINTS_BASE  = $(POINTS_BOTH) u_energy.ver_verified
+POINTS_BOTH  = u_energy.high_low_i u_energy.high_low_q u_ssc_corr.high_low_i u_ssc_corr.high_low_q u_energy.ver_verified
+POINTS_BASE  = $(POINTS_BOTH)
 POINTS_FINAL = $(POINTS_BOTH) u_energy.weighted_high_low_i u_energy.weighted_high_low_q
 POINTS       = $(if $(filter final,$(REVISION)),$(POINTS_FINAL),$(POINTS_BASE))
 

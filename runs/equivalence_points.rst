@@ -225,7 +225,7 @@ does not run these targets, since it builds no routed layout. The cause of
 section 2 rests on the synthesis estimate, the register record and the
 sign-off's reports. The sign-off's own proof was not run with more effort.
 
-5 Release 1.1
+7 Release 1.1
 =============
 
 The release 1.1 run (commit 2424e66, run record release_1_1) left 8 of
@@ -238,3 +238,28 @@ of the release (DEF and netlist compared), and proved every listed register
 on both engines: 5 registers of the base in 20 s and 6 of the final revision
 in 266 s, where ver_verified was one of the base's listed registers but not
 among the release's points.
+
+8 Port 1's clock tied high
+==========================
+
+The layouts with port 1's clock tied high (runs r15 and f05, run record r15)
+left 8 of 55,697 compare points of the base and 27 of 60,848 of the final
+revision to random cycles. The final revision's list now holds
+u_energy.ver_verified as well, which the base's list had held on commit
+c5c7bc4, so the Makefile now lists it for both revisions. The targets ran on
+those layouts with that list and gave the results below.
+
+========================== ============= ============= ================
+Register                   Base, z3/pdr  Final, z3/pdr Bits
+========================== ============= ============= ================
+u_energy.high_low_i        12.0, 4.4 s   13.9, 4.6 s   13
+u_energy.high_low_q        7.7, 5.7 s    7.1, 6.1 s    13
+u_ssc_corr.high_low_i      7.6, 6.1 s    6.8, 5.7 s    13
+u_ssc_corr.high_low_q      9.8, 4.3 s    9.0, 6.3 s    13
+u_energy.ver_verified      3.7, 3.9 s    5.7, 3.3 s    1
+weighted_high_low_i        (none)        259.9, 230.0  17
+weighted_high_low_q        (none)        264.4, 236.5  17
+========================== ============= ============= ================
+
+Both revisions passed on both engines, the base in 28 s and the final
+revision in 294 s. The -fails targets were not run again on these layouts.
