@@ -159,7 +159,7 @@ the testbench's plusargs (``+test=NAME``).
      - A macro whose clock stops after an access keeps csb0 registered low, so its word line stays on while it is idle, and an unused macro is never deselected after power-up
      - High
      - The macro's gate is also open in the cycle after each access, and throughout reset (deselect_pending resets high), so that it registers csb0 high before clk0 stops (plan section 13.4)
-     - Every bench run passes with the change (run record r13); the reviewer's scratch monitor showed no selected stop after the fix
+     - Every bench run passes with the change (run record r13); the reviewer's scratch monitor showed no selected stop after the fix; the assertion deselect_after_access fails in every base run with deselect_pending stuck at 0 (run record assertion_fails)
    * - 28
      - Port 1 (clk1 tied low, csb1 tied high) never registers its select, which may power up on
      - Medium

@@ -1010,3 +1010,7 @@ The base saved 25.1 mW against the 25.3 mW expected. The SRAMs saved
 17.6 mW, of which the deselect edges cost 0.5 mW, and the despreaders
 5.6 mW, while the tree, now built with named cells and 1,193 buffers instead
 of 2,135 cells, fell by 1.9 mW.
+
+With port 1's clock tied high, the layouts were built again (runs r15 and
+f05, run record r15). The base then drew 71.15 mW, with 15.18 mW in the
+tree, and the final revision 73.50 mW, with 15.77 mW in the tree.

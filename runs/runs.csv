@@ -23,3 +23,5 @@ r13_clock_gating,base,2026-12-25,final (sign-off of the layout checks),0.62,0.00
 f03_clock_gating,final,2026-12-25,final (sign-off of the layout checks),0.55,0.00,0.07,0,n/a,936865,87578,7a9cc30
 r14_release_1_1,base,2026-12-25,final (release sign-off),0.62,0.00,0.11,0,0,874510,82838,2424e66
 f04_release_1_1,final,2026-12-25,final (release sign-off),0.55,0.00,0.07,0,0,936865,87578,2424e66
+r15_port1_tie,base,2026-12-25,final (sign-off with --record),0.84,0.00,0.10,0,0,868219,83431,01ef93d
+f05_port1_tie,final,2026-12-25,final (sign-off with --record),0.66,0.00,0.09,0,0,939744,87326,01ef93d
