@@ -99,9 +99,9 @@ that records compares nothing, so record stands as not applicable.
    PASS  goals        4 of 4 items passed, 0 s
    SIGNOFF PASS srch: 30 passed; not applicable: frozen, levels, faults, record
 
-The base's second run gave the same figures as its first. The runs took
-50 minutes (final revision) and 41 minutes (base) on eight cores, beside
-other work on the machine.
+The base's second run gave the same figures as its first. The sign-off
+runs took 48 minutes (final revision) and 41 minutes (base) on eight cores,
+beside other work on the machine.
 The main figures of the sign-off are listed below.
 
 ================================== ============= ============= ============= =============
