@@ -89,13 +89,36 @@ to     = ["u_smp_if.u_restart_sync.*"]
 reason = "The sample reset is brought into clk as a level by the restart synchronizer, which restarts the time base"
 
 # ----------------------------------------------------------------------------
-# Frozen outline
+# Frozen layers
 # ----------------------------------------------------------------------------
 
+# Release 1.2 is a metal change of release 1.1's layout of this revision
+# (flow/metal.mk). The start is release 1.1's final DEF of the final revision,
+# which make start rebuilds from the repository's history. The check fails any
+# change of wires, vias or fill on a listed layer, so the list names the masks
+# that the change leaves as they were: via4 and met5. It draws anew on li1 to
+# met4 and their cuts (the way into each tie's li1 output, the changed nets,
+# and the metal fill around them); the layers below li1 are held by
+# base_layers. Each SRAM's clk1 is a clock pin, so the tree's check prints its
+# move from LO to HI, the change itself, as a change of that sink; the nine
+# SRAMs are listed under except for it. make compare-cells compares the cells,
+# places and orientations of both layouts, the SRAMs' too. That the ports,
+# pins, pin order and outline equal the base's is shown by make pin-table on
+# the two changed layouts (doc/pins.rst).
 [frozen]
-start  = "build/flow/final/srch.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "The final revision is an ECO on the signed-off base: it is placed and routed anew from the base's floorplan, so its cells, wires and clock tree may differ, but a block built into the chip for the base must fit it unchanged, with the same ports, pin shapes, pin order and outline."
+start  = "build/release_1_1/build/final/flow/final/srch.def"
+keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["via4", "met5"]
+except = ["u_ram_buf0.u_macro",
+          "u_ram_buf1.u_macro",
+          "u_ram_prf0.u_macro",
+          "u_ram_prf1.u_macro",
+          "u_ram_psc0.u_macro",
+          "u_ram_psc1.u_macro",
+          "u_ram_psc2.u_macro",
+          "u_ram_ssc0.u_macro",
+          "u_ram_ssc1.u_macro"]
+reason = "Release 1.2 ties each SRAM's clk1 high in metal alone (design review finding 28): its cells, fill cells, clock tree, ports, pins and outline are release 1.1's, only the nets of the change are routed again, and the excepted SRAMs are the nine whose clk1, a clock pin that a tie cell holds, moves from LO to HI."
 
 # ----------------------------------------------------------------------------
 # Antenna-2 figures
