@@ -163,8 +163,8 @@ the testbench's plusargs (``+test=NAME``).
    * - 28
      - Port 1 (clk1 tied low, csb1 tied high) never registers its select, which may power up on
      - Medium
-     - clk1 is tied high. The macro's netlist (control_logic_r) enables the port-1 word line and sense amplifier through clk1 low AND the registered select, so both stay off whatever the select register holds (plan section 4)
-     - make check-ties (99 port-1 pins on tie nets, routed) and the whole sign-off of both revisions after the change; no simulation model shows the word line
+     - clk1 is tied high. The macro's netlist (control_logic_r) enables the port-1 word line and sense amplifier through clk1 low AND the registered select, so both stay off whatever the select register holds (plan section 4). In the RTL since commit a535415; in the layouts of release 1.2 by a metal change of release 1.1's, which moves each clk1 from its tie's LO output to a HI one (integration notes section 2.2). Closed by runs r16 and f06 and release 1.2
+     - make check-ties (99 port-1 pins on tie nets, routed) and the whole sign-off of both revisions after the RTL change (runs r15 and f05); for the metal change, make metal-eco's report (9 clk1 pins on HI outputs in each revision), the sign-off's frozen, equivalence, gate-level, LVS and DRC checks on both changed layouts, make compare-cells and make metal-eco-fails (run record r16); no simulation model shows the word line
    * - 29
      - The SRAM saving rests on a Liberty view that gives an idle clk0 edge the same power as a read or write
      - Medium

@@ -22,7 +22,9 @@ chip floorplan and the routes to the block do not change between them. The
 figures in these notes come from run r11 for the base revision and run f01
 for the final revision, unless another run is named. Release 1.0 (runs r12
 and f02, commit 2145ab3) rebuilt both layouts byte for byte, so the figures
-hold for the release.
+hold for the release. Release 1.2 is release 1.1's layout with a change in
+metal alone (section 2.2), so its cells, clock tree, pins and outline are
+those of release 1.1 (runs r14 and f04).
 
 2 Revisions
 ===========
@@ -81,6 +83,83 @@ the cycle stamps of path searches, which take one cycle more. The handshake,
 back-pressure and reset rules of the interface specification, sections 1.3
 and 6.6, apply to the longer report unchanged.
 
+2.2 Release 1.2: port 1's clock tied high in metal
+-------------------------------------------------
+
+Release 1.2 is release 1.1's layout of each revision with one change in
+metal, which closes design review finding 28. Every SRAM uses port 0 only,
+and release 1.1 held port 1 deselected with csb1 tied high and clk1 tied
+low. The macro's netlist (its control_logic_r) turns port 1's word line and
+sense amplifier on only while clk1 is low and the select that it registers
+on clk1 is on. With clk1 held low no edge ever registers csb1, so that
+register keeps its power-up value and port 1 may be on from power-up. With
+clk1 held high both stay off whatever the register holds (plan section 4).
+The RTL ties clk1 high since commit a535415.
+
+In release 1.1 each SRAM's clk1 is driven by the LO output of a
+sky130_fd_sc_hd__conb_1 tie cell of its own, whose HI output is free. make
+metal-eco (flow/metal.mk, flow/metal_eco.tcl) moves each clk1 onto a HI
+output, with every other net's wiring held in place, and routes only the
+changed nets on met1 to met4. For each SRAM it routes two choices in a trial
+and keeps the one that draws less new wire: the tie's own HI output, which
+takes over clk1's net with its wire and any antenna diode on it, or the net
+that already ties csb1 high. No cell is added, removed, moved or resized, and
+the clock tree is untouched. Fill, the final database, the GDS and the
+hand-off views are then made as in the flow from synthesis. The tables below
+give the nine pins of each revision, as the change's report gives them (runs
+r16 and f06). The own choice draws from 0.6 to 38.9 um of wire, and joining
+csb1's net 52 to 296 um.
+
+Base revision:
+
+==== ================ ==================================== ================================================
+SRAM clk1 pin (um)    Was on                               Now on
+==== ================ ==================================== ================================================
+buf0 42.55, 12.59     net26, LO of u_ram_buf0.u_macro_26   net26, HI of the same tie
+buf1 1413.35, 12.59   net36, LO of u_ram_buf1.u_macro_36   net36, HI of the same tie
+prf0 2158.55, 12.59   net46, LO of u_ram_prf0.u_macro_46   net46, HI of the same tie
+prf1 1413.35, 1049.07 net56, LO of u_ram_prf1.u_macro_56   net119, csb1's net, HI of u_ram_prf1.u_macro_119
+psc0 42.55, 1670.07   net66, LO of u_ram_psc0.u_macro_66   net66, HI of the same tie
+psc1 1413.35, 1670.07 net76, LO of u_ram_psc1.u_macro_76   net76, HI of the same tie
+psc2 42.55, 633.59    net86, LO of u_ram_psc2.u_macro_86   net86, HI of the same tie
+ssc0 2158.55, 1670.07 net96, LO of u_ram_ssc0.u_macro_96   net96, HI of the same tie
+ssc1 2158.55, 633.59  net106, LO of u_ram_ssc1.u_macro_106 net106, HI of the same tie
+==== ================ ==================================== ================================================
+
+In the base, the HI output of prf1's tie cannot be reached without moving a
+neighbour's wire over the cell, so prf1's clk1 joins csb1's net. Its old net
+keeps LO and the antenna diode ANTENNA_18, which is routed to LO alone.
+
+Final revision:
+
+==== ================ ==================================== ==========================
+SRAM clk1 pin (um)    Was on                               Now on
+==== ================ ==================================== ==========================
+buf0 42.55, 12.59     net30, LO of u_ram_buf0.u_macro_30   net30, HI of the same tie
+buf1 1413.35, 12.59   net40, LO of u_ram_buf1.u_macro_40   net40, HI of the same tie
+prf0 2158.55, 12.59   net50, LO of u_ram_prf0.u_macro_50   net50, HI of the same tie
+prf1 1413.35, 1049.07 net60, LO of u_ram_prf1.u_macro_60   net60, HI of the same tie
+psc0 42.55, 1670.07   net70, LO of u_ram_psc0.u_macro_70   net70, HI of the same tie
+psc1 1413.35, 1670.07 net80, LO of u_ram_psc1.u_macro_80   net80, HI of the same tie
+psc2 42.55, 633.59    net90, LO of u_ram_psc2.u_macro_90   net90, HI of the same tie
+ssc0 2158.55, 1670.07 net100, LO of u_ram_ssc0.u_macro_100 net100, HI of the same tie
+ssc1 2158.55, 633.59  net110, LO of u_ram_ssc1.u_macro_110 net110, HI of the same tie
+==== ================ ==================================== ==========================
+
+The masks that change are li1 to met4 and the cuts between them (mcon, via,
+via2, via3): the way into each tie's HI output is a new li1-to-met1 via, the
+changed nets are routed on met1 to met4, and the metal fill on met1 to met4
+is made again around them. The masks that stay are every layer below li1,
+which the cells draw (the sign-off's frozen check holds the cells and fill
+cells in their places), and via4 and met5, which the frozen check holds
+shape for shape. The views that differ from release 1.1's are the GDS and
+the final netlist (nine tie connections), the DEF and the SPEF of each
+corner (the changed nets and the fill), and the Liberty model of each corner,
+where port arcs moved by at most 1.96 ps in the base and 0.03 ps in the final
+revision (runs r16 and f06, against the views of release 1.1). The LEF
+abstracts and the hand-off SDCs of both revisions are equal to release 1.1's,
+byte for byte.
+
 3 Pins and edges
 ================
 
@@ -93,7 +172,7 @@ are met2 shapes 0.14 um wide and 0.49 um deep, and west and east pins are met3
 shapes 0.3 um wide and 0.8 um deep.
 
 The table below lists every signal pin of both revisions from the final DEFs
-of runs r11 and f01. The position is the pin's centre along its edge, in um
+of runs r16 and f06 (release 1.2), whose pins are those of runs r11 and f01. The position is the pin's centre along its edge, in um
 from the die's lower left corner (x on the south edge, y on the west and east
 edges), and the width is its extent along the edge. The table is generated
 into doc/pins.rst by scripts/pin_table.py, whose command stands at the head of
@@ -101,9 +180,14 @@ that file.
 
 .. include:: pins.rst
 
-The verdict on the comparison of the two revisions is the frozen check of the
-final revision's sign-off, which holds its ports, pins, pin order and outline
-to the base's final layout. The supply pins are described in section 8.
+Up to release 1.1 the verdict on this comparison was the frozen check of the
+final revision's sign-off, which held its ports, pins, pin order and outline
+to the base's final layout. From release 1.2 each revision's frozen check
+holds them to that revision's release 1.1 layout, and the comparison of the
+two revisions is make pin-table, which writes the table above from the final
+DEFs of both and fails where a pin or the die differs. On the layouts of runs
+r16 and f06 all 101 pins and the die are equal. The supply pins are described
+in section 8.
 
 4 Clocks
 ========

@@ -82,7 +82,8 @@ metal_eco = mkdir -p $(3) && METAL_IN=$(1) METAL_SDC=$(START_RESULTS)/5_1_grt.sd
   METAL_REPORT=$(3)/eco.txt METAL_DRC=$(3)/route_drc.rpt \
   $(LAYOUT_RUN) $(FLOW_DIR)/metal_eco.tcl > $(3)/eco.log 2>&1
 
-$(eval $(call content_hash,layout_from,$(FLOW_DIR)/metal.mk,$(LAYOUT_FROM),))
+# LAYOUT_FROM alone; the hash of the empty file stands for the files
+$(eval $(call content_hash,layout_from,/dev/null,$(LAYOUT_FROM),))
 $(eval $(call content_hash,metal,$(START_SUMS) $(FLOW_DIR)/metal_eco.tcl $(SRAM_LIB),$(START_COMMIT) $(LAYOUT_FROM),$(SRAM_LIB)))
 
 # The flow's later stages read the routed database and the global route's
