@@ -66,7 +66,7 @@ The report of ``make metal-eco`` gave, for the base (r16):
    ECO   u_ram_buf0.u_macro: own routes, drawing 14.6 um of wire and 1 vias anew
    ECO   u_ram_buf0.u_macro: csb1 routes, drawing 58.3 um of wire and 5 vias anew
    ...
-   ECO   router: DRT-0073
+   ECO   router: (the router's error line, tools/log_excerpts.rst section 7)
    ECO   u_ram_prf1.u_macro: own does not route with the other wires held
    ECO   u_ram_prf1.u_macro: csb1 routes, drawing 58.0 um of wire and 4 vias anew
    ...
@@ -82,7 +82,7 @@ The report of ``make metal-eco`` gave, for the base (r16):
    ECO 9 pins moved, 0 nets removed, 10 nets routed; cells, places and orientations unchanged; 0 routing violations; 0 wiring faults
 
 In the base the HI output of prf1's tie has no access point once the
-neighbouring nets are held (the router's DRT-0073): a met1 wire of another
+neighbouring nets are held (tools/log_excerpts.rst, section 7): a met1 wire of another
 net crosses the cell beside it. Routed without holding, in a first trial,
 the router moved that net (net13484) to reach the pin. prf1's clk1 therefore
 joins csb1's net, and its old net keeps LO and the antenna diode ANTENNA_18,
