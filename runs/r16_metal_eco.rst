@@ -93,7 +93,13 @@ For the final revision (f06) all nine took their own tie's HI output:
 ::
 
    MOVE u_ram_buf0.u_macro/clk1 from net30 (u_ram_buf0.u_macro_30/LO) to net30 (u_ram_buf0.u_macro_30/HI), its net with its wire moved from LO to HI; pin at (42.55, 12.59) um
-   ...
+   MOVE u_ram_buf1.u_macro/clk1 from net40 (u_ram_buf1.u_macro_40/LO) to net40 (u_ram_buf1.u_macro_40/HI), its net with its wire moved from LO to HI; pin at (1413.35, 12.59) um
+   MOVE u_ram_prf0.u_macro/clk1 from net50 (u_ram_prf0.u_macro_50/LO) to net50 (u_ram_prf0.u_macro_50/HI), its net with its wire moved from LO to HI; pin at (2158.55, 12.59) um
+   MOVE u_ram_prf1.u_macro/clk1 from net60 (u_ram_prf1.u_macro_60/LO) to net60 (u_ram_prf1.u_macro_60/HI), its net with its wire moved from LO to HI; pin at (1413.35, 1049.07) um
+   MOVE u_ram_psc0.u_macro/clk1 from net70 (u_ram_psc0.u_macro_70/LO) to net70 (u_ram_psc0.u_macro_70/HI), its net with its wire moved from LO to HI; pin at (42.55, 1670.07) um
+   MOVE u_ram_psc1.u_macro/clk1 from net80 (u_ram_psc1.u_macro_80/LO) to net80 (u_ram_psc1.u_macro_80/HI), its net with its wire moved from LO to HI; pin at (1413.35, 1670.07) um
+   MOVE u_ram_psc2.u_macro/clk1 from net90 (u_ram_psc2.u_macro_90/LO) to net90 (u_ram_psc2.u_macro_90/HI), its net with its wire moved from LO to HI; pin at (42.55, 633.59) um
+   MOVE u_ram_ssc0.u_macro/clk1 from net100 (u_ram_ssc0.u_macro_100/LO) to net100 (u_ram_ssc0.u_macro_100/HI), its net with its wire moved from LO to HI; pin at (2158.55, 1670.07) um
    MOVE u_ram_ssc1.u_macro/clk1 from net110 (u_ram_ssc1.u_macro_110/LO) to net110 (u_ram_ssc1.u_macro_110/HI), its net with its wire moved from LO to HI; pin at (2158.55, 633.59) um
    ECO 9 pins moved, 0 nets removed, 9 nets routed; cells, places and orientations unchanged; 0 routing violations; 0 wiring faults
 
