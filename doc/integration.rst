@@ -84,7 +84,7 @@ back-pressure and reset rules of the interface specification, sections 1.3
 and 6.6, apply to the longer report unchanged.
 
 2.2 Release 1.2: port 1's clock tied high in metal
--------------------------------------------------
+--------------------------------------------------
 
 Release 1.2 is release 1.1's layout of each revision with one change in
 metal, which closes design review finding 28. Every SRAM uses port 0 only,

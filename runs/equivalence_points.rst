@@ -263,3 +263,29 @@ weighted_high_low_q        (none)        264.4, 236.5  17
 
 Both revisions passed on both engines, the base in 28 s and the final
 revision in 294 s. The -fails targets were not run again on these layouts.
+
+9 Release 1.2
+=============
+
+The layouts of release 1.2 (runs r16 and f06, the same bytes in runs r17 and
+f07) are release 1.1's with nine tie connections moved, so the cones of these
+registers are release 1.1's. The base's sign-off left the same 8 compare
+points to random cycles as in run r15. ``make equivalence-points`` ran on the
+released layouts of both revisions, rebuilt in the working build (DEF and
+netlist byte for byte those of the release run), and gave the results below.
+
+========================== ============= ============= ================
+Register                   Base, z3/pdr  Final, z3/pdr Bits
+========================== ============= ============= ================
+u_energy.high_low_i        8.6, 4.6 s    15.0, 6.7 s   13
+u_energy.high_low_q        8.3, 6.2 s    8.2, 7.0 s    13
+u_ssc_corr.high_low_i      8.4, 4.5 s    7.4, 6.2 s    13
+u_ssc_corr.high_low_q      8.2, 4.6 s    7.9, 6.7 s    13
+u_energy.ver_verified      5.9, 4.0 s    8.8, 4.7 s    1
+weighted_high_low_i        (none)        364.3, 253.0  17
+weighted_high_low_q        (none)        338.9, 257.9  17
+========================== ============= ============= ================
+
+Both revisions passed on both engines, the base in 34 s and the final
+revision in 398 s, beside the release run on the same machine. The -fails
+targets were not run again on these layouts.

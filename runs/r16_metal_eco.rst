@@ -3,9 +3,9 @@
    r16_metal_eco.rst : port-1 clock tie moved in metal, both revisions
    ==========================================================================
 
-================================================
+===================================================
 Runs r16 and f06: port 1's clock tied high in metal
-================================================
+===================================================
 
 1 Change
 ========

@@ -27,3 +27,5 @@ r15_port1_tie,base,2026-12-25,final (sign-off with --record),0.84,0.00,0.10,0,0,
 f05_port1_tie,final,2026-12-25,final (sign-off with --record),0.66,0.00,0.09,0,0,939744,87326,01ef93d
 r16_metal_eco,base,2026-12-25,final (metal change of r14; sign-off with --record),0.62,0.00,0.11,0,0,874510,82838,ef4e68b
 f06_metal_eco,final,2026-12-25,final (metal change of f04; sign-off with --record),0.55,0.00,0.07,0,0,936865,87578,ef4e68b
+r17_release_1_2,base,2026-12-25,final (release sign-off),0.62,0.00,0.11,0,0,874510,82838,b43df03
+f07_release_1_2,final,2026-12-25,final (release sign-off),0.55,0.00,0.07,0,0,936865,87578,b43df03
