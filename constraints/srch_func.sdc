@@ -8,7 +8,7 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk     -period 13.333  [get_ports clk]
+create_clock -name clk     -period 11.111  [get_ports clk]
 create_clock -name smp_clk -period 130.208 [get_ports smp_clk]
 
 set_clock_uncertainty -setup 0.400 [all_clocks]
@@ -108,7 +108,7 @@ set_output_delay {*}$sample_side -min 0.000 $sample_outputs
 # between the clocks. Each is bounded to one clk period, so that a
 # synchronizer samples a settled value, and hold does not apply between
 # asynchronous clocks.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks clk]
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks smp_clk]
+set_max_delay 11.111 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks clk]
+set_max_delay 11.111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks smp_clk]
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks smp_clk]

@@ -104,7 +104,7 @@ set_input_delay {*}$sample_side -min 0.000 $sample_inputs
 # remain: the sample FIFO, the two reset crossings into it and the restart
 # synchronizer. Each keeps the functional bound of one clk period, and hold
 # does not apply between asynchronous clocks.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks clk]
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks smp_clk]
+set_max_delay 11.111 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks clk]
+set_max_delay 11.111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks smp_clk]
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks smp_clk]

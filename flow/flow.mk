@@ -504,6 +504,35 @@ timing-grt: $(GRT_DIR)/srch.def
 timing-route: $(ROUTE_DIR)/srch.def
 	$(call stage_timing,$(ROUTE_DB),$(ROUTE_DIR),extraction)
 
+# Endpoints of a routed layout under CLASS_SLACK at the slow corner, in both
+# modes, sorted into classes by start and end unit. CLASS_DEF and CLASS_SPEF
+# time another layout (a release's, with the sign-off's parasitics); without
+# CLASS_SPEF the layout's own extraction is used.
+CLASS_DEF   ?= $(ROUTE_DIR)/srch.def
+CLASS_SPEF  ?=
+CLASS_SLACK ?= 0.0
+CLASS_DIR   ?= $(FLOW_BUILD)/classes
+
+.PHONY: path-classes
+path-classes: $(if $(filter $(ROUTE_DIR)/srch.def,$(CLASS_DEF)),$(ROUTE_DIR)/srch.def) $(SRAM_LIB) $(SRAM_LEF)
+	mkdir -p $(CLASS_DIR)
+	@for sdc in $(FLOW_SDC); do \
+	  name=$$(basename $$sdc .sdc); \
+	  LAYOUT_LEFS='$(SYNTH_LEFS)' LAYOUT_IN=$(CLASS_DEF) LAYOUT_SDC=$$sdc \
+	  LAYOUT_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" \
+	  $(if $(CLASS_SPEF),LAYOUT_SPEF=$(CLASS_SPEF),LAYOUT_RCX=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules) \
+	  LAYOUT_SLACK=$(CLASS_SLACK) LAYOUT_REPORT=$(CLASS_DIR)/$$name.txt \
+	    $(LAYOUT_RUN) $(SRCH_ROOT)/scripts/grade_timing.tcl > $(CLASS_DIR)/$$name.log 2>&1 \
+	    || { tail -20 $(CLASS_DIR)/$$name.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/path_classes.py --slack $(CLASS_SLACK) --out $(CLASS_DIR)/classes.txt \
+	  $(foreach sdc,$(FLOW_SDC),$(basename $(notdir $(sdc)))=$(CLASS_DIR)/$(basename $(notdir $(sdc))).txt)
+
+# Clock sinks per floorplan region, from which the tree's leaf bounds are set
+.PHONY: sink-density
+sink-density: $(GRT_DIR)/srch.def
+	$(PYTHON) scripts/sink_density.py $< | tee $(GRT_DIR)/sink_density.txt
+
 # ----------------------------------------------------------------------------
 # Clock insertion delay
 # ----------------------------------------------------------------------------
