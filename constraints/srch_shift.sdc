@@ -22,8 +22,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ----------------------------------------------------------------------------
 
-# Every scan flop shifts, every clock gate is open and every reset comes
-# straight from its pin, so that the tester controls them.
+# scan_en shifts every scan flop and opens every clock gate. test_mode takes
+# each reset straight from the pin of its own clock (rst_n on clk, smp_rst_n
+# on smp_clk), so that the tester controls them.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

@@ -382,7 +382,7 @@ index 94caf13..4433288 100644
 +  srch_clock_gate u_weighted_gate (
 +    .clk         (clk),
 +    .enable      (stage_valid[1] && drain_path),
-+    .test_enable (test_mode),
++    .test_enable (scan_en),
 +    .gated_clk   (weighted_clk)
 +  );
 +
@@ -876,7 +876,7 @@ index 3322a9f..493d4a2 100644
        .clk         (clk),
 -      .enable      (dw_valid & (fifo_wr == 4'(e))),
 +      .enable      (dw_valid & (fifo_wr == 5'(e))),
-       .test_enable (test_mode),
+       .test_enable (scan_en),
        .gated_clk   (fifo_gclk[e])
      );
 @@ -77,7 +85,9 @@ module srch_rpt_tx (

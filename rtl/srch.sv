@@ -42,10 +42,11 @@ module srch #(
   logic [31:0] cyc;
 
   srch_reset_sync u_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_n_out  (core_rst_n)
   );
 
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -270,7 +271,7 @@ module srch #(
   srch_psc_mf u_psc_mf (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .smp_stb   (smp_stb),
     .smp_data  (smp_data),
     .smp_hc    (smp_hc),
@@ -306,7 +307,7 @@ module srch #(
   srch_ssc_corr u_ssc_corr (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .smp_stb         (smp_stb),
     .smp_data        (smp_data),
     .smp_hc          (smp_hc),
@@ -336,7 +337,7 @@ module srch #(
   srch_cfd u_cfd (
     .clk        (clk),
     .rst_n      (core_rst_n),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .cfd_start  (cfd_start),
     .cfd_abort  (cfd_abort),
     .cfd_rdata  (cfd_rdata),
@@ -359,7 +360,7 @@ module srch #(
   ) u_cfg_rx (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tvalid  (s_axis_tvalid),
     .s_axis_tlast   (s_axis_tlast),
@@ -409,7 +410,7 @@ module srch #(
   ) u_sched (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .cyc             (cyc),
     .smp_stb         (smp_stb),
     .smp_hc          (smp_hc),
@@ -504,7 +505,7 @@ module srch #(
   srch_rpt_tx u_rpt_tx (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .m_axis_tdata   (m_axis_tdata),
     .m_axis_tvalid  (m_axis_tvalid),
     .m_axis_tlast   (m_axis_tlast),
@@ -543,7 +544,7 @@ module srch #(
   ) u_buf (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .smp_stb        (smp_stb),
     .smp_data       (smp_data),
     .smp_hc         (smp_hc),
@@ -602,7 +603,7 @@ module srch #(
       srch_despread u_despread (
         .clk           (clk),
         .rst_n         (core_rst_n),
-        .test_mode     (test_mode),
+        .scan_en       (scan_en),
         .chip_en       (chip_en),
         .chip_sym_last (chip_sym_last),
         .sample        (tap),
@@ -624,7 +625,7 @@ module srch #(
   ) u_energy (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .chip_sym_last  (chip_sym_last),
     .chip_pass_last (chip_pass_last),
     .hold_chain     (hold_flat[28*(NTAP-1) +: 28]),
@@ -712,7 +713,7 @@ module srch #(
   srch_sram_512x32 u_ram_psc0 (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .cs        (psc_cs[0]),
     .we        (psc_we),
     .wmask     (psc_wmask),
@@ -724,7 +725,7 @@ module srch #(
   srch_sram_512x32 u_ram_psc1 (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .cs        (psc_cs[1]),
     .we        (psc_we),
     .wmask     (psc_wmask),
@@ -736,7 +737,7 @@ module srch #(
   srch_sram_512x32 u_ram_psc2 (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .cs        (psc_cs[2]),
     .we        (psc_we),
     .wmask     (psc_wmask),
@@ -748,7 +749,7 @@ module srch #(
   srch_sram_512x32 u_ram_ssc0 (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .cs        (ssc_cs[0]),
     .we        (ssc_we),
     .wmask     (ssc_wmask),
@@ -760,7 +761,7 @@ module srch #(
   srch_sram_512x32 u_ram_ssc1 (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .cs        (ssc_cs[1]),
     .we        (ssc_we),
     .wmask     (ssc_wmask),
@@ -772,7 +773,7 @@ module srch #(
   srch_sram_512x32 u_ram_buf0 (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .cs        (buf_cs[0]),
     .we        (buf_we),
     .wmask     (buf_wmask),
@@ -784,7 +785,7 @@ module srch #(
   srch_sram_512x32 u_ram_buf1 (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .cs        (buf_cs[1]),
     .we        (buf_we),
     .wmask     (buf_wmask),
@@ -796,7 +797,7 @@ module srch #(
   srch_sram_512x32 u_ram_prf0 (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .cs        (prf_cs[0]),
     .we        (prf_we),
     .wmask     (prf_wmask),
@@ -808,7 +809,7 @@ module srch #(
   srch_sram_512x32 u_ram_prf1 (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .cs        (prf_cs[1]),
     .we        (prf_we),
     .wmask     (prf_wmask),

@@ -5,7 +5,7 @@
 module srch_cfd (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_mode,
+  input  logic         scan_en,
   input  logic         cfd_start,
   input  logic         cfd_abort,
   input  logic [31:0]  cfd_rdata,
@@ -298,7 +298,7 @@ module srch_cfd (
   srch_clock_gate u_results_gate (
     .clk         (clk),
     .enable      (results_push),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (results_clk)
   );
 

@@ -7,7 +7,7 @@ module srch_cfg_rx #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic [31:0] s_axis_tdata,
   input  logic        s_axis_tvalid,
@@ -617,7 +617,7 @@ module srch_cfg_rx #(
   srch_clock_gate u_snapshot_gate (
     .clk         (clk),
     .enable      (response_read),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (snapshot_gclk)
   );
 

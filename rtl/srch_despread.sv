@@ -5,7 +5,7 @@
 module srch_despread (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        chip_en,
   input  logic        chip_sym_last,
   input  logic [7:0]  sample,
@@ -54,7 +54,7 @@ module srch_despread (
   srch_clock_gate u_chip_gate (
     .clk         (clk),
     .enable      (chip_en),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (chip_clk)
   );
 
@@ -87,7 +87,7 @@ module srch_despread (
   srch_clock_gate u_sum_gate (
     .clk         (clk),
     .enable      (chip_valid),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );
 
@@ -115,7 +115,7 @@ module srch_despread (
   srch_clock_gate u_hold_gate (
     .clk         (clk),
     .enable      (hold_load),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
 

@@ -7,7 +7,7 @@ module srch_energy #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        chip_sym_last,
   input  logic        chip_pass_last,
   input  logic [27:0] hold_chain,
@@ -213,7 +213,7 @@ module srch_energy #(
   srch_clock_gate u_chain_gate (
     .clk         (clk),
     .enable      (stage_valid[4]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (chain_clk)
   );
 

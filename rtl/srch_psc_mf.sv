@@ -5,7 +5,7 @@
 module srch_psc_mf (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        smp_stb,
   input  logic [7:0]  smp_data,
   input  logic [16:0] smp_hc,
@@ -31,7 +31,7 @@ module srch_psc_mf (
   srch_clock_gate u_window_gate (
     .clk         (clk),
     .enable      (smp_stb),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (window_clk)
   );
 

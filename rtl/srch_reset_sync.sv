@@ -6,6 +6,7 @@ module srch_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
+  input  logic test_rst_n,
   output logic rst_n_out
 );
 
@@ -23,7 +24,7 @@ module srch_reset_sync (
     end
   end
 
-  // scan controls every reset straight from the pin
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // In test mode the tester drives each domain's reset from a pin of its own.
+  assign rst_n_out = test_mode ? test_rst_n : stage2;
 
 endmodule

@@ -5,7 +5,7 @@
 module srch_rpt_tx (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   output logic [31:0] m_axis_tdata,
   output logic        m_axis_tvalid,
@@ -62,7 +62,7 @@ module srch_rpt_tx (
     srch_clock_gate u_gate (
       .clk         (clk),
       .enable      (dw_valid & (fifo_wr == 4'(e))),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (fifo_gclk[e])
     );
 

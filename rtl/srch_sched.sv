@@ -7,7 +7,7 @@ module srch_sched #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_mode,
+  input  logic         scan_en,
   input  logic [31:0]  cyc,
 
   input  logic         smp_stb,
@@ -236,7 +236,7 @@ module srch_sched #(
     srch_clock_gate u_gate (
       .clk         (clk),
       .enable      (queue_push & (queue_wr == 3'(e))),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (queue_gclk[e])
     );
 
@@ -338,7 +338,7 @@ module srch_sched #(
   srch_clock_gate u_cap_gate (
     .clk         (clk),
     .enable      (cap_done & cap_running),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (cap_gclk)
   );
 
@@ -729,7 +729,7 @@ module srch_sched #(
   srch_clock_gate u_shadow_gate (
     .clk         (clk),
     .enable      (queue_pop),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (shadow_gclk)
   );
 
@@ -779,14 +779,14 @@ module srch_sched #(
   srch_clock_gate u_reload_gate (
     .clk         (clk),
     .enable      (shadow_state == P_RELOAD),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (reload_gclk)
   );
 
   srch_clock_gate u_start_gate (
     .clk         (clk),
     .enable      (shadow_state == P_START),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (start_gclk)
   );
 
@@ -958,7 +958,7 @@ module srch_sched #(
   srch_clock_gate u_load_gate (
     .clk         (clk),
     .enable      (load_dwell),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (load_gclk)
   );
 

@@ -29,6 +29,8 @@ module srch_smp_if (
 
   // Either pin clears the whole FIFO. The combined reset is asserted into
   // both domains at once and released by each domain's own synchronizer.
+  // In test mode each side takes only the reset pin of its own clock,
+  // because rst_n lies across the die from the sample side.
   logic fifo_rst_n_pin;
   logic wr_rst_n;
   logic rd_rst_n;
@@ -36,17 +38,19 @@ module srch_smp_if (
   assign fifo_rst_n_pin = rst_n_pin & smp_rst_n_pin;
 
   srch_reset_sync u_wr_reset_sync (
-    .clk       (smp_clk),
-    .rst_n_in  (fifo_rst_n_pin),
-    .test_mode (test_mode),
-    .rst_n_out (wr_rst_n)
+    .clk        (smp_clk),
+    .rst_n_in   (fifo_rst_n_pin),
+    .test_mode  (test_mode),
+    .test_rst_n (smp_rst_n_pin),
+    .rst_n_out  (wr_rst_n)
   );
 
   srch_reset_sync u_rd_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (fifo_rst_n_pin),
-    .test_mode (test_mode),
-    .rst_n_out (rd_rst_n)
+    .clk        (clk),
+    .rst_n_in   (fifo_rst_n_pin),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n_pin),
+    .rst_n_out  (rd_rst_n)
   );
 
   // ==========================================================================

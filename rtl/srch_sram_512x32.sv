@@ -5,7 +5,7 @@
 module srch_sram_512x32 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        cs,
   input  logic        we,
   input  logic [3:0]  wmask,
@@ -43,7 +43,7 @@ module srch_sram_512x32 (
   srch_clock_gate u_macro_gate (
     .clk         (clk),
     .enable      (macro_clk_en),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (macro_clk)
   );
 
@@ -79,7 +79,7 @@ module srch_sram_512x32 (
   srch_clock_gate u_read_gate (
     .clk         (clk),
     .enable      (read_pending),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 

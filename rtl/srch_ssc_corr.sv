@@ -5,7 +5,7 @@
 module srch_ssc_corr (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        smp_stb,
   input  logic [7:0]  smp_data,
   input  logic [16:0] smp_hc,
@@ -307,7 +307,7 @@ module srch_ssc_corr (
     srch_clock_gate u_store_gate (
       .clk         (clk),
       .enable      (block_push[c] | store_rotate[c]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (store_clk)
     );
 
