@@ -68,6 +68,9 @@ SIM_ASSERT_FAILED = \[ProcAssertFail\] concurrent assertion failed\s+Time: \S+\s
 # scan flush of a layout netlist: $(1) file list, $(2) plusargs
 SCAN_SHIFT_RUN = $(SIM_TOOL) sim -f $(1) --top scan_shift_tb --seed 1 -nospecify $(2)
 
+# scan load, capture and unload of a layout netlist: $(1) file list, $(2) plusargs
+SCAN_CAPTURE_RUN = $(SIM_TOOL) sim -f $(1) --top scan_capture_tb --seed 1 -nospecify --threads 4 $(2)
+
 # counted run of one testbench case with a bound probe, on at most four
 # threads: $(1) file list, $(2) plusargs
 LOAD_RUN = $(SIM_TOOL) sim -f $(1) --top srch_tb --seed 1 -nospecify --threads 4 $(2)
