@@ -12,6 +12,7 @@ SIGNOFF_FLAGS ?=
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include tests/scan_capture.mk
 
 # ----------------------------------------------------------------------------
 # Revision
@@ -20,8 +21,8 @@ SIGNOFF_FLAGS ?=
 # REVISION=final (flow/flow.mk) runs the same targets on the patched copy of
 # eco/ and on the final revision's layout, with their results in folders of
 # their own.
-BASE_CONFIG  := signoff/srch.toml
-FINAL_CONFIG := signoff/srch_final.toml
+BASE_CONFIG  := signoff/srch_90.toml
+FINAL_CONFIG := signoff/srch_final_90.toml
 
 ifeq ($(REVISION),final)
 CONFIG        := $(FINAL_CONFIG)
@@ -47,8 +48,58 @@ all: function
 model-test:
 	$(PYTHON) -m pytest -q model
 
+# The locked cases at 13.333 ns and the 90 MHz grade's own cases NAME_90
+GRADE_PERIOD = 11.111
+GRADE_SUFFIX = _90
+
 cases:
 	$(PYTHON) model/make_cases.py
+	$(PYTHON) model/make_cases.py --period-ns $(GRADE_PERIOD) --suffix $(GRADE_SUFFIX)
+
+# The generator must write the locked cases byte for byte at 13.333 ns. The
+# second target compares a set made at 13.334 ns and a copy of the locked set
+# with one byte changed, where the compare must fail.
+CASES_CHECK   = $(BUILD)/cases_check
+CASES_COMPARE = diff -r -q -x '*$(GRADE_SUFFIX)' -x 'README$(GRADE_SUFFIX).rst' tests/cases $(1)
+
+.PHONY: cases-check cases-check-fails
+cases-check:
+	rm -rf $(CASES_CHECK)
+	mkdir -p $(CASES_CHECK)
+	$(PYTHON) model/make_cases.py --period-ns 13.333 --out $(CASES_CHECK) > $(CASES_CHECK).log 2>&1 \
+	  || { tail -20 $(CASES_CHECK).log; exit 1; }
+	$(call CASES_COMPARE,$(CASES_CHECK))
+	@echo "$$(find $(CASES_CHECK) -type f | wc -l) files written at 13.333 ns equal the locked cases"
+
+cases-check-fails:
+	rm -rf $(CASES_CHECK)_period $(CASES_CHECK)_byte
+	mkdir -p $(CASES_CHECK)_period
+	$(PYTHON) model/make_cases.py --period-ns 13.334 --out $(CASES_CHECK)_period > $(CASES_CHECK)_period.log 2>&1 \
+	  || { tail -20 $(CASES_CHECK)_period.log; exit 1; }
+	! $(call CASES_COMPARE,$(CASES_CHECK)_period) > $(CASES_CHECK)_period.txt
+	@grep "^Files tests/cases/search/samples.hex and .* differ$$" $(CASES_CHECK)_period.txt
+	cp -r tests/cases $(CASES_CHECK)_byte
+	$(PYTHON) -c "import sys; data = bytearray(open(sys.argv[1], 'rb').read()); data[100] ^= 1; \
+	  open(sys.argv[1], 'wb').write(data)" $(CASES_CHECK)_byte/config/expected.hex
+	! $(call CASES_COMPARE,$(CASES_CHECK)_byte) > $(CASES_CHECK)_byte.txt
+	@grep "^Files tests/cases/config/expected.hex and .* differ$$" $(CASES_CHECK)_byte.txt
+	@echo "the compare failed on both bad sets, as it must"
+
+# The locked cases must still pass on the grade's RTL at 13.333 ns. The
+# description of that run is design.json with the 75 MHz clock and the
+# locked case names, written into the build folder.
+LOCKED_DESIGN = $(BUILD)/$(if $(filter final,$(REVISION)),final/)design_75.json
+LOCKED_CONFIG = signoff/srch$(if $(filter final,$(REVISION)),_final)_cases_75.toml
+
+.PHONY: bench-locked
+bench-locked: $(DESIGN_READY)
+	mkdir -p $(BUILD)
+	$(PYTHON) -c "import json, sys; design = json.load(open(sys.argv[1])); \
+	  design['clocks'][0].update(period_ns=13.333, target_ns=13.333); \
+	  runs = [run.replace('$(GRADE_SUFFIX)', '') for run in design['bench']['plusargs']]; \
+	  design['bench']['plusargs'] = list(dict.fromkeys(runs)); \
+	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" $(if $(filter final,$(REVISION)),$(ECO_DESIGN),design.json) $(LOCKED_DESIGN)
+	$(SIGNOFF) run $(LOCKED_CONFIG) -j $(JOBS) --only design,bench --out $(BUILD)/signoff/$(OUT_PREFIX)bench_locked
 
 # Function on the RTL (testbench, and mutants once the bench passes)
 function: $(DESIGN_READY)
@@ -116,7 +167,7 @@ four-state: $(DESIGN_READY)
 	  $(PYTHON) -c "import json; print(chr(10).join('$(DESIGN_PREFIX)' + f for f in json.load(open('$(DESIGN_PREFIX)design.json'))['files']))"; \
 	  echo $(DESIGN_PREFIX)tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv; echo $(KIT_VLOG)/primitives.v; \
 	  echo $(KIT_VLOG)/sky130_fd_sc_hd.v; echo +define+FUNCTIONAL; } > $(SIM_DIR)/files.f
-	$(if $(DESIGN_PREFIX),cd $(DESIGN_PREFIX) && )$(call FOUR_STATE_RUN,$(SIM_DIR)/files.f,+test=config +period_ns=13.333) > $(SIM_DIR)/four_state.log 2>&1 \
+	$(if $(DESIGN_PREFIX),cd $(DESIGN_PREFIX) && )$(call FOUR_STATE_RUN,$(SIM_DIR)/files.f,+test=config$(GRADE_SUFFIX) +period_ns=$(GRADE_PERIOD)) > $(SIM_DIR)/four_state.log 2>&1 \
 	  || { tail -20 $(SIM_DIR)/four_state.log; exit 1; }
 	grep -q "^BENCH PASS" $(SIM_DIR)/four_state.log
 	@tail -1 $(SIM_DIR)/four_state.log

@@ -22,7 +22,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 13.333, "target_ns": 13.333},
+    {"port": "clk", "period_ns": 11.111, "target_ns": 11.111},
     {"port": "smp_clk", "period_ns": 130.208, "target_ns": 130.208}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -34,17 +34,18 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=search",
-      "+test=window",
-      "+test=frame_edge",
-      "+test=reset_core",
-      "+test=reset_smp",
-      "+test=reset_both",
-      "+test=backpressure",
-      "+test=config",
-      "+test=gaps",
-      "+test=reset_pick"
+      "+test=workload_90",
+      "+test=search_90",
+      "+test=window_90",
+      "+test=frame_edge_90",
+      "+test=reset_core_90",
+      "+test=reset_smp_90",
+      "+test=reset_both_90",
+      "+test=backpressure_90",
+      "+test=config_90",
+      "+test=gaps_90",
+      "+test=reset_pick_90",
+      "+test=workload"
     ]
   },
   "spec": "doc/plan.rst",

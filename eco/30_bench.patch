@@ -1,17 +1,27 @@
 diff --git a/design.json b/design.json
-index 1c93905..8df59e6 100644
+index bd01360..4f0ed3d 100644
 --- a/design.json
 +++ b/design.json
 @@ -35,6 +35,7 @@
      "seconds": 40,
      "plusargs": [
-       "+test=workload",
-+      "+test=diversity",
-       "+test=search",
-       "+test=window",
-       "+test=frame_edge",
+       "+test=workload_90",
++      "+test=diversity_90",
+       "+test=search_90",
+       "+test=window_90",
+       "+test=frame_edge_90",
+@@ -44,8 +45,7 @@
+       "+test=backpressure_90",
+       "+test=config_90",
+       "+test=gaps_90",
+-      "+test=reset_pick_90",
+-      "+test=workload"
++      "+test=reset_pick_90"
+     ]
+   },
+   "spec": "doc/plan.rst",
 diff --git a/tb/srch_tb.sv b/tb/srch_tb.sv
-index 0e21e72..68e378f 100644
+index 0e21e72..4a0c4d4 100644
 --- a/tb/srch_tb.sv
 +++ b/tb/srch_tb.sv
 @@ -14,6 +14,7 @@ module srch_tb;
@@ -33,7 +43,15 @@ index 0e21e72..68e378f 100644
    // ==========================================================================
    // Ports and design
    // ==========================================================================
-@@ -128,11 +133,14 @@ module srch_tb;
+@@ -95,6 +100,7 @@ module srch_tb;
+   // ==========================================================================
+ 
+   string test_name = "";
++  string case_name = "";
+   bit    verbose = 1'b0;
+   int    error_count = 0;
+   string first_error = "";
+@@ -128,11 +134,14 @@ module srch_tb;
    logic [63:0] packet_line [0:PACKET_LINES-1];
    logic [63:0] expect_line [0:EXPECT_LINES-1];
    logic [63:0] event_line  [0:EVENT_LINES-1];
@@ -48,7 +66,7 @@ index 0e21e72..68e378f 100644
    int desp_per_gen = 0;
    int tail_cycles  = 0;
    int finish_limit = FINISH_CYCLES;
-@@ -179,8 +187,18 @@ module srch_tb;
+@@ -179,8 +188,18 @@ module srch_tb;
    task automatic load_case(output bit ok);
      string folder;
      string path;
@@ -68,7 +86,7 @@ index 0e21e72..68e378f 100644
  
      // sizes
      path = {folder, "params.hex"};
-@@ -200,14 +218,16 @@ module srch_tb;
+@@ -200,14 +219,16 @@ module srch_tb;
      finish_limit = FINISH_CYCLES + tail_cycles;
      if (params[6] != 0)
        smp_period = params[6] / 1000.0;
@@ -88,7 +106,7 @@ index 0e21e72..68e378f 100644
        return;
      end
      // 9 MHz is the fastest sample rate, and the period walks 24 ps below the stated one.
-@@ -283,6 +303,24 @@ module srch_tb;
+@@ -283,6 +304,24 @@ module srch_tb;
        end
      end
  
@@ -113,7 +131,7 @@ index 0e21e72..68e378f 100644
      // packet boundaries
      packet_count = 0;
      for (int line = 0; line < packet_lines; line++) begin
-@@ -636,8 +674,19 @@ module srch_tb;
+@@ -636,8 +675,19 @@ module srch_tb;
    int          rx_words = 0;
    int          received = 0;
    int          cut_reports = 0;
@@ -133,7 +151,7 @@ index 0e21e72..68e378f 100644
    // dwell and capture records
    int          dwell_count = 0;
    int          dwell_epoch  [0:DWELL_MAX-1];
-@@ -708,6 +757,89 @@ module srch_tb;
+@@ -708,6 +758,89 @@ module srch_tb;
                            && accept_epoch[tag] == epoch && accept_cycle[tag] < capture_cycle[buffer];
    endfunction
  
@@ -223,7 +241,7 @@ index 0e21e72..68e378f 100644
    function automatic void take_report();
      logic [31:0] header;
      logic [7:0]  kind;
-@@ -717,8 +849,13 @@ module srch_tb;
+@@ -717,8 +850,13 @@ module srch_tb;
      kind   = header[31:24];
      received++;
      if (verbose)
@@ -239,7 +257,7 @@ index 0e21e72..68e378f 100644
  
      // first open expected packet with this header, passing over lost optional ones
      match = -1;
-@@ -737,9 +874,11 @@ module srch_tb;
+@@ -737,9 +875,11 @@ module srch_tb;
          lost_optional++;
          continue;
        end
@@ -253,7 +271,7 @@ index 0e21e72..68e378f 100644
        if (verbose)
          for (int w = word + 1; w < expect_words[p]; w++)
            if (!expect_line[expect_first[p] + w][33] && rx_word[w] !== expect_line[expect_first[p] + w][31:0])
-@@ -763,14 +902,20 @@ module srch_tb;
+@@ -763,14 +903,20 @@ module srch_tb;
        capture_cycle[capture_count] = clk_count;
        capture_count++;
      end
@@ -276,11 +294,29 @@ index 0e21e72..68e378f 100644
        rx_words = 0;
      end else if (m_axis_tvalid && m_axis_tready) begin
        if (rx_words < RX_WORDS)
-@@ -941,6 +1086,27 @@ module srch_tb;
+@@ -902,7 +1048,7 @@ module srch_tb;
+                s, stall_end[s] - stall_start[s], during, after);
+       if (during > STALL_DWELLS)
+         fail($sformatf("report stall %0d: %0d dwells dispatched while the link was blocked", s, during));
+-      if (test_name == "backpressure" && after == 0)
++      if (case_name == "backpressure" && after == 0)
+         fail($sformatf("report stall %0d: no dwell dispatched after the stall to show the hold", s));
+     end
+   endtask
+@@ -932,7 +1078,7 @@ module srch_tb;
+     // throughput
+     check_load_gaps(pairs);
+     check_stalls();
+-    if (test_name == "workload") begin
++    if (case_name == "workload") begin
+       if (pairs == 0)
+         fail("no pair of dwells queued during a capture, so the load gap went unchecked");
+       $display("load gaps checked on %0d dwell pairs", pairs);
+@@ -941,6 +1087,27 @@ module srch_tb;
        $display("FIGURE desp_per_gen %0d", desp_per_gen);
      end
  
-+    if (test_name == "reset_core" && cut_paths == 0)
++    if (case_name == "reset_core" && cut_paths == 0)
 +      fail("no PATH report was cut by rst_n after its header");
 +
 +    // antenna-2 figures
@@ -297,10 +333,24 @@ index 0e21e72..68e378f 100644
 +        $display("FIGURE antenna2_offset_min_db %0.2f", offset_min / 256.0);
 +        $display("FIGURE antenna2_offset_max_db %0.2f", offset_max / 256.0);
 +      end
-+    end else if (test_name == "diversity") begin
++    end else if (case_name == "diversity") begin
 +      fail("the diversity case lists no PATH reports for the antenna-2 figures");
 +    end
 +
      $display("reports: %0d received, %0d optional not received, %0d cut by reset, %0d dwells, %0d captures",
               received, lost_optional, cut_reports, dwell_count, capture_count);
    endtask
+@@ -976,6 +1143,13 @@ module srch_tb;
+       fail("no +test=NAME given");
+       finish_run();
+     end
++
++    // A case made for the 90 MHz grade (NAME_90) takes the checks and
++    // figures of the case NAME that it was built from.
++    case_name = test_name;
++    if (test_name.len() > 3 && test_name.substr(test_name.len() - 3, test_name.len() - 1) == "_90")
++      case_name = test_name.substr(0, test_name.len() - 4);
++
+     verbose = $test$plusargs("verbose");
+     if ($value$plusargs("seed=%d", seed)) begin
+       flow_state   = seed * 32'h0001_0DCD + 32'h1234_5678;

@@ -34,8 +34,9 @@ Item                   Treatment
 rtl, tb, model, tests  Copied from the checkout, then patched
 design.json            Copied and patched, then written again as
                        build/final/design.json (section 3)
-tests/cases            Written again by the copy's model/make_cases.py when
-                       a patch touches model/
+tests/cases            Written again by the copy's model/make_cases.py, at
+                       13.333 ns and for the 90 MHz grade (NAME_90), when a
+                       patch touches model/
 ====================== ====================================================
 
 The copy is made again when the content of any copied file, any patch or
@@ -57,9 +58,19 @@ settings.
 The testbench reads its cases from ``tests/cases`` below the folder it runs
 in, and the sign-off command runs it from the project's root, where the
 checkout's cases lie. The final revision's testbench therefore takes the case
-folder from the plusarg ``+cases=FOLDER/``, and every run of the copy's
-description gets ``+cases=build/final/tree/tests/cases/``, so that the cases
-that the patches change or add are the ones read.
+folder from the define ``SRCH_CASES`` (or the plusarg ``+cases=FOLDER/``),
+and eco/design.py gives the copy's bench
+``SRCH_CASES="build/final/tree/tests/cases/"``, so that the cases that the
+patches change or add are the ones read.
+
+Some checks and FIGURE lines of the testbench are kept for the cases of a
+given name (workload, backpressure, reset_core and diversity). The final
+revision's testbench compares the name of the run with a trailing ``_90``
+removed, so that a case made for the 90 MHz grade takes the checks of the
+case that it was built from. The copy's description runs the eleven NAME_90
+cases and diversity_90, twelve runs in all, which is the sign-off command's
+limit. Its throughput figures therefore come from workload_90, and the
+antenna-2 figures from diversity_90.
 
 4 Use
 =====

@@ -38,7 +38,8 @@ $(ECO_BUILD)/tree.sha: FORCE
 
 # Patches apply with no fuzz, so that a hunk that no longer matches the base
 # stops the build instead of landing a few lines away. A patch that touches
-# the model has the copy's cases written again by the copy's own model.
+# the model has the copy's cases written again by the copy's own model, at
+# 13.333 ns and for the 90 MHz grade.
 $(ECO_LOG): $(ECO_BUILD)/tree.sha
 	@test -d $(SRCH_ROOT)/build || { echo "build/ is missing: link it to a folder outside the checkout"; exit 1; }
 	rm -rf $(ECO_TREE) $(ECO_DESIGN) $@
@@ -53,6 +54,7 @@ $(ECO_LOG): $(ECO_BUILD)/tree.sha
 	@if [ -n "$(ECO_PATCHES)" ] && grep -Eq '^(\+\+\+|---) [^/[:space:]]+/model/' $(ECO_PATCHES); then \
 	  echo "writing the test cases again from the patched model" | tee -a $@.new; \
 	  cd $(ECO_TREE) && $(PYTHON) model/make_cases.py >> $@.new 2>&1 || { tail -20 $@.new; exit 1; }; \
+	  cd $(ECO_TREE) && $(PYTHON) model/make_cases.py --period-ns 11.111 --suffix _90 >> $@.new 2>&1 || { tail -20 $@.new; exit 1; }; \
 	fi
 	cd $(SRCH_ROOT) && $(PYTHON) eco/design.py --tree $(ECO_TREE_PATH) --flow-config flow/config_final.mk --out $(ECO_DESIGN)
 	@echo "$(words $(ECO_PATCHES)) patches applied" | tee -a $@.new

@@ -7,6 +7,7 @@ import argparse
 import math
 import pathlib
 import sys
+import textwrap
 
 import numpy as np
 
@@ -24,13 +25,32 @@ CAPTURE_START = 200
 HOLDING_VERIFIES = 6
 SEARCH_SMP = 112.0
 
+# clk period of the cases being written (--period-ns)
+period = CLK
+
+# Lines before the second SEARCH of reset_pick and the phase of its reset, by
+# clk period. Each pair was read from a probe of the RTL with the peak
+# picker's state left without reset: at 13.333 ns in the fourth mutant run
+# record (section 2), and at 11.111 ns on the base revision as the only phase
+# from 180 to 220 at which the testbench then fails. The registered stream
+# links of the 90 MHz grade moved that phase from 197 to 198.
+PICK_TIMING = {13.333: (300, 198), 11.111: (245, 198)}
+
 
 def lines(clk_cycles, smp=SMP):
-    return int(math.ceil(clk_cycles * CLK / smp))
+    return int(math.ceil(clk_cycles * period / smp))
 
 
 def clk_cycles(line_count, smp=SMP):
-    return int(line_count * smp / CLK)
+    return int(line_count * smp / period)
+
+
+def held_cycles(cycles):
+    """clk cycles at the case period that last at least as long as cycles at 13.333 ns.
+
+    The small offset keeps float error from adding a cycle at 13.333 ns itself.
+    """
+    return int(math.ceil(cycles * CLK / period - 1e-9))
 
 
 def next_sample(n, offset):
@@ -165,7 +185,13 @@ class Case:
         self.events.append(srch.Event(self.line, code, length, phase))
 
     def reset(self, code, length, phase=0):
-        """A reset event at the next line, then smp_valid low past its release."""
+        """A reset event at the next line, then smp_valid low past its release.
+
+        An rst_n length is given in clk cycles at 13.333 ns and held as time,
+        because the resets have minimum low times in ns.
+        """
+        if code in (1, 3, 6):
+            length = held_cycles(length)
         self.event(code, length, phase)
         hold = {1: 1, 2: length, 3: length, 6: 1}[code]
         self.idle(hold + GAP_AFTER_RESET)
@@ -177,7 +203,8 @@ class Case:
                 np.array(self.samples_q, dtype=np.int64))
 
     def run(self):
-        self.merged, self.runs = srch.expected_reports(self.arrays(), self.packets, self.events, self.dpg, self.smp)
+        self.merged, self.runs = srch.expected_reports(self.arrays(), self.packets, self.events, self.dpg, self.smp,
+                                                         period)
         return self.merged
 
     def finish(self):
@@ -195,14 +222,14 @@ class Case:
                          "%s corner: a capture still waits for samples at the end" % model.corner.name)
         late = self.runs[1][0]
         last = max([r.end for r in late.reports if r.end is not None] + [late.now])
-        self.tail_cycles = max(0, int(math.ceil((last - late.edge(self.line - 1)) / CLK)))
+        self.tail_cycles = max(0, int(math.ceil((last - late.edge(self.line - 1)) / period)))
         return self.merged
 
     def ready_lines(self, kind, tag):
         """Line at which each corner has the first report of a type and tag ready."""
         found = []
-        for corner in srch.corners(self.dpg, self.smp):
-            model = srch.Srch(self.arrays(), self.packets, self.events, self.dpg, corner, self.smp)
+        for corner in srch.corners(self.dpg, self.smp, period):
+            model = srch.Srch(self.arrays(), self.packets, self.events, self.dpg, corner, self.smp, period)
             report = next(r for r in model.run() if r.kind == kind and r.tag == tag)
             found.append((report.ready - srch.FIRST_EDGE) / self.smp)
         return found
@@ -221,8 +248,8 @@ class Case:
     def round_results(self, tag, runs=None):
         """Per corner, the round's jobs that completed, in order of completion."""
         if runs is None:
-            runs = [srch.Srch(self.arrays(), self.packets, self.events, self.dpg, corner, self.smp)
-                    for corner in srch.corners(self.dpg, self.smp)]
+            runs = [srch.Srch(self.arrays(), self.packets, self.events, self.dpg, corner, self.smp, period)
+                    for corner in srch.corners(self.dpg, self.smp, period)]
             for model in runs:
                 model.run()
         found = []
@@ -559,8 +586,9 @@ def reset_core(dpg):
     case.profile(3)
     case.samples(40)
 
-    # rst_n while a PROFILE report is on m_axis
-    low = 400
+    # rst_n while a PROFILE report is on m_axis. The stall is held as time,
+    # because the reset that cuts the report comes a number of lines later.
+    low = held_cycles(400)
     case.event(5, low)
     case.samples(2)
     case.profile(3, "PROFILE cut on m_axis by rst_n")
@@ -612,9 +640,9 @@ def reset_smp(dpg):
     case.read(srch.REG_SLOT, 1, "READ of SLOT kept over smp_rst_n")
     case.samples(40)
 
-    # Reset 2 while a PROFILE report is on m_axis
+    # Reset 2 while a PROFILE report is on m_axis, the stall held as time
     samples_to_pointer(5, after=10)
-    case.event(5, 60)
+    case.event(5, held_cycles(60))
     case.samples(1)
     case.profile(1, "PROFILE on m_axis across smp_rst_n")
     case.samples(9)
@@ -661,9 +689,11 @@ def reset_both(dpg):
              dl.Cell(300, 1001, cpich=0.5, psc=0.5, ssc=0.5)]
     case.segment(cells, noise=1.4)
 
-    # rst_n at each clk cycle of a transfer, then smp_rst_n
+    # rst_n at each clk cycle of a transfer, then smp_rst_n. The phases
+    # cover one smp_clk period at the case period.
+    phases = int(math.ceil(SMP / period))
     for code, length in ((1, 3), (2, 2)):
-        for phase in range(10):
+        for phase in range(phases):
             case.samples(11 + phase)
             case.reset(code, length, phase)
             case.segment(cells, noise=1.4)
@@ -683,7 +713,7 @@ def reset_both(dpg):
     case.finish()
 
     statuses = [r for r, required in case.merged if r.kind == srch.RPT_STATUS and required]
-    case.require(len(statuses) == 10, "%d STATUS reports" % len(statuses))
+    case.require(len(statuses) == phases, "%d STATUS reports" % len(statuses))
     verified = case.results(srch.RPT_VERIFY)
     case.require(len(verified) == 1 and verified[0].job.result["timing"] == cells[0].timing, "time base moved")
     return case
@@ -853,15 +883,20 @@ def reset_pick(dpg):
     # rst_n in the pick, which follows step 1 at n = 510 to 5,629
     case.samples_to(510 + SLOT_SAMPLES + 150)
 
-    # The phase of 198 cycles puts the release 2,573 cycles before the
-    # scheduler enters step 1 for the next SEARCH, a figure read from a probe
-    # of the RTL (fourth mutant run record, section 2). A peak picker that kept
-    # its state through the reset would end its pick in that cycle and end the
-    # new step 1 at once. A change to the pick's length or to the SEARCH path
-    # moves that cycle, and the case then no longer catches such a picker.
-    case.reset(1, 3, 198)
+    # The phase puts the release 2,573 cycles before the scheduler enters
+    # step 1 for the next SEARCH, which follows the reset's idle gap after
+    # the given number of lines. A peak picker that kept its state through
+    # the reset would end its pick in that cycle and end the new step 1 at
+    # once. A change to the pick's length, to the SEARCH path or to the clk
+    # period moves that cycle, and the case then no longer catches such a
+    # picker.
+    if period not in PICK_TIMING:
+        print("reset_pick: no probe figures at %g ns, so the case does not catch a peak picker without reset"
+              % period, file=sys.stderr)
+    lines_before, phase = PICK_TIMING.get(period, PICK_TIMING[CLK])
+    case.reset(1, 3, phase)
     case.segment(cells, noise=1.4)
-    case.samples(300)
+    case.samples(lines_before)
     case.search_round("SEARCH as the cut pick would end")
     case.samples(40)
     case.abort("ABORT before step 1 ends")
@@ -897,23 +932,35 @@ README_LEFT_OUT = ("reset_pick",)
 # README
 # --------------------------------------------------------------------------
 
-def readme(cases, dpg):
-    rows = [(c.name, str(c.summary()["lines"]), str(c.summary()["packets"]), str(c.summary()["reports"]),
+def case_table(cases, suffix=""):
+    rows = [(c.name + suffix, str(c.summary()["lines"]), str(c.summary()["packets"]), str(c.summary()["reports"]),
              str(c.summary()["optional"]), c.title) for c in cases]
     total = sum(c.summary()["lines"] for c in cases)
     rows.append(("Total", str(total), "", "", "", ""))
-    return README_TEXT.format(dpg=dpg, table=rst_table(("Case", "Lines", "Words", "Reports", "Optional",
-                                                        "Content"), rows))
+    return rst_table(("Case", "Lines", "Words", "Reports", "Optional", "Content"), rows)
 
 
-def rst_table(titles, rows):
-    widths = [max(len(str(x)) for x in column) for column in zip(titles, *rows)]
+def readme(cases, dpg):
+    return README_TEXT.format(dpg=dpg, table=case_table(cases))
+
+
+def rst_table(titles, rows, wrap=None):
+    """A simple table, with the last column wrapped to wrap characters."""
+    if wrap:
+        rows = [row[:-1] + tuple(textwrap.wrap(row[-1], wrap)) for row in rows]
+    last = len(titles) - 1
+    widths = [max(len(str(row[k])) for row in [titles] + rows) for k in range(last)]
+    widths.append(max(len(str(text)) for row in [titles] + rows for text in row[last:]))
     rule = " ".join("=" * w for w in widths)
 
     def line(values):
         return " ".join(str(v).ljust(w) for v, w in zip(values, widths)).rstrip()
 
-    return "\n".join([rule, line(titles), rule] + [line(r) for r in rows] + [rule])
+    body = []
+    for row in rows:
+        body.append(line(row[:last + 1]))
+        body += [line([""] * last + [more]) for more in row[last + 1:]]
+    return "\n".join([rule, line(titles), rule] + body + [rule])
 
 
 README_TEXT = """..
@@ -1094,15 +1141,132 @@ follows.
 """
 
 
+# --------------------------------------------------------------------------
+# README of a set at another clk period
+# --------------------------------------------------------------------------
+
+def grade_readme(cases, dpg, suffix):
+    def counts(cycles):
+        return str(cycles), str(held_cycles(cycles))
+
+    def sweep(clk):
+        return "0 to %d" % (math.ceil(SMP / clk) - 1)
+
+    def pick(clk):
+        lines_before, phase = PICK_TIMING.get(clk, PICK_TIMING[CLK])
+        return "%d, %d lines" % (phase, lines_before)
+
+    rows = [
+        ("rst_n alone",) + counts(3) + ("time", "The minimum low time of rst_n (40 ns), for codes 1 and 6."),
+        ("Both resets",) + counts(20) + ("time", "The minimum low time of smp_rst_n (260.4 ns), for code 3."),
+        ("Phases in reset_both", sweep(CLK), sweep(period), "time",
+         "One smp_clk period (130.208 ns), so that a reset meets every clk cycle of a sample transfer."),
+        ("Stall in reset_core",) + counts(400) + ("time",
+         "Ends a set number of smp_clk lines before the rst_n that cuts the PROFILE report."),
+        ("Stall in reset_smp",) + counts(60) + ("time",
+         "Holds the PROFILE report on m_axis until smp_rst_n, a set number of lines later."),
+        ("Other stalls", "", "", "time", "Computed from a number of smp_clk lines at the case period."),
+        ("Phase in reset_pick", pick(CLK), pick(period), "probe",
+         "The release must come 2,573 cycles before the scheduler enters step 1 for the second SEARCH, "
+         "which follows after the given lines. Both figures are read from a probe of the RTL."),
+        ("Other phases", "0 to 9", "0 to 9", "cycles", "Clk cycles after a sample edge."),
+        ("Restart after code 6", "64", "64", "cycles",
+         "The testbench counts 64 clk edges, and the interface specification gives no time for it."),
+        ("Dwells, picks, decodes", "", "", "cycles",
+         "Cycle counts of the RTL, 2,300 to 120,000 (interface specification, section 7). The sample lines "
+         "that wait for them are sized at the case period."),
+        ("Corner latencies", "", "", "cycles", "Register stages of the RTL in the model, 1 to 12 cycles."),
+        ("Work after the last sample", "", "", "cycles",
+         "The late corner's time at the case period (params.hex word 6)."),
+    ]
+    title = "Bussum-SRCH testbench cases at %s ns" % ("%g" % period)
+    return GRADE_README_TEXT.format(
+        suffix=suffix, period="%g" % period, mhz="%.0f" % (1000 / period), dpg=dpg, rule="=" * len(title),
+        title=title, table=case_table(cases, suffix),
+        events=rst_table(("Event", "%g ns" % CLK, "%g ns" % period, "Held as", "Reason"), rows, 46))
+
+
+GRADE_README_TEXT = """..
+   ==========================================================================
+   README{suffix}.rst : testbench cases of srch at another clk period
+   ==========================================================================
+
+{rule}
+{title}
+{rule}
+
+The cases NAME{suffix} in this folder run srch with clk at {period} ns ({mhz} MHz).
+They are generated by ``model/make_cases.py --period-ns {period} --suffix
+{suffix}`` from the reference model and must not be edited. ``make cases``
+writes them together with the cases at 13.333 ns. The cases were generated
+for DESP_PER_GEN = {dpg}. Each case NAME{suffix} is made by the builder of case
+NAME, and its files, events and model are as described in Bussum-SRCH
+testbench cases, sections 2 and 3. The testbench must be run with
+``+period_ns={period}``.
+
+1 Cases
+=======
+
+The table below gives each case's length in smp_clk lines, the configuration
+words that it sends, the reports that it expects and how many of them may be
+lost to a reset.
+
+{table}
+
+2 Differences from the cases at 13.333 ns
+=========================================
+
+The model runs both timing corners at {period} ns, so every latency and work
+length that the RTL counts in clk cycles lasts that many cycles of the shorter
+period. The parts of a stream that wait for such work are sized at {period} ns,
+and the noise of a sample chunk depends on its length. The samples and the
+expected reports therefore differ from those of the cases at 13.333 ns, and
+some streams are shorter. The cells and the order of packets and events are
+those of the case at 13.333 ns, except that reset_both{suffix} sweeps its
+resets over the clk phases of one smp_clk period and reset_pick{suffix} has its
+own distance from the reset to the second SEARCH (section 2.1).
+
+2.1 Event lengths
+-----------------
+
+An event that stands for a time given by the interface specification, or that
+is placed against the sample stream, is held as time. Its count is the least
+number of cycles at {period} ns that lasts as long as its count at 13.333 ns,
+ceil(N x 13.333 / {period}), so the cases at 13.333 ns keep their counts. An
+event that the testbench or the RTL counts in clk cycles stays in cycles. The
+table below gives each event's count in both sets.
+
+{events}
+
+Events counted in smp_clk periods (smp_rst_n alone and smp_clk stops) and the
+idle lines after each reset do not depend on clk and are the same in both
+sets.
+
+2.2 Checks keyed to a case name
+-------------------------------
+
+The testbench runs some checks only for a case of a given name. Note that
+workload{suffix} therefore prints no FIGURE lines and does not check that dwell
+pairs were queued during a capture, and backpressure{suffix} does not check that
+a dwell was dispatched after its stall.
+"""
+
+
 def main():
+    global period
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--desp-per-gen", type=int, default=4)
+    parser.add_argument("--period-ns", type=float, default=CLK, help="clk period of the cases")
+    parser.add_argument("--suffix", default="", help="added to the name of every case folder and of README")
     parser.add_argument("--out", type=pathlib.Path, default=CASES)
     parser.add_argument("--trace", action="store_true", help="print the timeline of each case")
     parser.add_argument("--no-slot-window", dest="slot_window", action="store_false",
                         help="search case without SLOT written while its path searches wait for the queue")
     parser.add_argument("names", nargs="*", default=list(BUILDERS))
     args = parser.parse_args()
+    if not 0 < args.period_ns < SEARCH_SMP / 2:
+        parser.error("clk must run at more than twice the fastest sample rate")
+    period = args.period_ns
 
     built = []
     for name in args.names:
@@ -1110,14 +1274,17 @@ def main():
             case = search_case(args.desp_per_gen, args.slot_window)
         else:
             case = BUILDERS[name](args.desp_per_gen)
-        case.save(args.out / name)
-        print("%-13s %s" % (name, case.summary()))
+        case.save(args.out / (name + args.suffix))
+        print("%-13s %s" % (name + args.suffix, case.summary()))
         if args.trace:
             case.print_trace()
         built.append(case)
     if set(args.names) == set(BUILDERS):
-        listed = [case for case in built if case.name not in README_LEFT_OUT]
-        (args.out / "README.rst").write_text(readme(listed, args.desp_per_gen))
+        if args.suffix:
+            text = grade_readme(built, args.desp_per_gen, args.suffix)
+        else:
+            text = readme([case for case in built if case.name not in README_LEFT_OUT], args.desp_per_gen)
+        (args.out / ("README%s.rst" % args.suffix)).write_text(text)
         print("total lines %d" % sum(c.line for c in built))
 
 

@@ -99,8 +99,8 @@ class Corner:
     config_depth: int            # configuration responses that can wait
 
 
-def corners(desp_per_gen, smp=SMP):
-    early = Corner("early", sample_latency=3, packet_latency=CLK, accept_latency=1, dispatch_latency=1,
+def corners(desp_per_gen, smp=SMP, clk=CLK):
+    early = Corner("early", sample_latency=3, packet_latency=clk, accept_latency=2, dispatch_latency=1,
                    pass_extra=0, verify_total=0, path_total=0, pick=2560, decode=115200, capture_latency=1,
                    report_latency=1, restart_latency=3, release_latency=2, fifo_depth=8, config_depth=2)
     late = Corner("late", sample_latency=12, packet_latency=2 * smp, accept_latency=3, dispatch_latency=8,
@@ -169,9 +169,10 @@ class Round:
 # --------------------------------------------------------------------------
 
 class Srch:
-    def __init__(self, samples, packets, events, desp_per_gen, corner, smp=SMP):
+    def __init__(self, samples, packets, events, desp_per_gen, corner, smp=SMP, clk=CLK):
         self.valid, self.samples_i, self.samples_q = samples
         self.smp = smp
+        self.clk = clk
         self.packets = packets
         self.events = events
         self.dpg = desp_per_gen
@@ -215,10 +216,10 @@ class Srch:
                 if event.code == 4:
                     t += event.length * self.smp
                 else:
-                    assert_time = t + event.phase * CLK
-                    release = assert_time + event.length * CLK
+                    assert_time = t + event.phase * self.clk
+                    release = assert_time + event.length * self.clk
                     self.event6_times[line] = (assert_time, release)
-                    t = release + 64 * CLK
+                    t = release + 64 * self.clk
             edges[line] = t
             t += self.smp
         return edges
@@ -237,16 +238,16 @@ class Srch:
 
     def schedule_events(self):
         for event in self.events:
-            t = self.edge(event.index) + event.phase * CLK
+            t = self.edge(event.index) + event.phase * self.clk
             if event.code == 1:
-                self.push(t, "rst_assert", t + event.length * CLK, False)
+                self.push(t, "rst_assert", t + event.length * self.clk, False)
             elif event.code == 2:
                 self.push(t, "smp_rst_assert", t + event.length * self.smp)
             elif event.code == 3:
-                self.push(t, "rst_assert", t + event.length * CLK, True)
+                self.push(t, "rst_assert", t + event.length * self.clk, True)
             elif event.code == 5:
                 start = self.edge(event.index)
-                self.tready_low.append((start, start + event.length * CLK))
+                self.tready_low.append((start, start + event.length * self.clk))
             elif event.code == 6:
                 assert_time, release = self.event6_times[event.index]
                 self.push(assert_time, "rst_assert", release, False)
@@ -304,7 +305,7 @@ class Srch:
         while True:
             sample_time = None
             if self.next_line < len(self.valid):
-                sample_time = self.edges[self.next_line] + self.corner.sample_latency * CLK
+                sample_time = self.edges[self.next_line] + self.corner.sample_latency * self.clk
             if self.heap and (sample_time is None or self.heap[0][0] <= sample_time):
                 time, _, kind, generation, args = heapq.heappop(self.heap)
                 self.now = max(self.now, time)
@@ -354,7 +355,7 @@ class Srch:
             self.start_capture(n, self.capture_pending)
             self.capture_pending = None
         if self.capture_running is not None and n == self.capture_running["first"] + search.CAPTURE_SIZE - 1:
-            self.push(self.now + self.corner.capture_latency * CLK, "capture", self.capture_running)
+            self.push(self.now + self.corner.capture_latency * self.clk, "capture", self.capture_running)
 
         if self.round is not None:
             self.round_sample(n, hc)
@@ -401,7 +402,7 @@ class Srch:
             if len(r.candidates) < search.CANDIDATES:
                 raise ModelError("the peak picker kept only %d candidates" % len(r.candidates))
             r.state = "wait2"
-            self.push(self.now + self.corner.pick * CLK, "pick", r)
+            self.push(self.now + self.corner.pick * self.clk, "pick", r)
         elif r.state == "wait2" and hc % SLOT_SAMPLES == 0:
             r.step2_start = n
             r.step2_hc = hc
@@ -416,7 +417,7 @@ class Srch:
                 self.round_capture(n)
             if n == r.step2_last:
                 r.state = "decode"
-                self.push(self.now + self.corner.decode * CLK, "decode", r)
+                self.push(self.now + self.corner.decode * self.clk, "decode", r)
 
     def round_capture(self, n):
         r = self.round
@@ -493,11 +494,11 @@ class Srch:
                 or self.reserved >= self.corner.fifo_depth or self.capture_running is not None):
             return False
         job = self.queue.pop(0)
-        load = self.now + self.corner.dispatch_latency * CLK
+        load = self.now + self.corner.dispatch_latency * self.clk
         count = 1 if job.kind == "verify" else search.passes(self.dpg)
-        bank_time = count * (self.lpass + self.corner.pass_extra) * CLK
+        bank_time = count * (self.lpass + self.corner.pass_extra) * self.clk
         total = self.corner.verify_total if job.kind == "verify" else self.corner.path_total
-        finish = load + max(bank_time + 20 * CLK, total * CLK)
+        finish = load + max(bank_time + 20 * self.clk, total * self.clk)
         if job.kind == "verify":
             job.result = search.verification(self.buffer, job.group, job.timing, self.dpg,
                                              self.field(REG_VER, 0, 8))
@@ -541,7 +542,7 @@ class Srch:
     # ------------------------------------------------------------------
 
     def add_report(self, kind, tag, payload, source, not_compared=(), note=""):
-        report = Report(kind, tag, list(payload), source, self.now + self.corner.report_latency * CLK,
+        report = Report(kind, tag, list(payload), source, self.now + self.corner.report_latency * self.clk,
                         set(not_compared), note=note)
         self.reports.append(report)
         self.sources[source].append(report)
@@ -573,7 +574,7 @@ class Srch:
                 report.start = self.now
                 t = self.now
                 for _ in report.words:
-                    t = self.tready_at(t) + CLK
+                    t = self.tready_at(t) + self.clk
                 report.end = t
                 self.link = report
                 self.push(t, "sent", report)
@@ -601,7 +602,7 @@ class Srch:
         packet = self.packets[self.packet_index]
         state = self.packet_state
         if state is None:
-            start = max(self.edge(packet.gate) + self.corner.packet_latency, self.last_packet_done + CLK)
+            start = max(self.edge(packet.gate) + self.corner.packet_latency, self.last_packet_done + self.clk)
             if packet.after is not None:
                 report = self.find_report(*packet.after)
                 if report is None or report.status != "sent":
@@ -617,7 +618,7 @@ class Srch:
             if self.now < state["start"]:
                 return False
             state["header"] = self.now
-            state["last"] = self.now + (len(packet.words) - 1) * CLK
+            state["last"] = self.now + (len(packet.words) - 1) * self.clk
             self.push(state["last"], "wake")
             return True
         if self.now < state["last"]:
@@ -628,7 +629,7 @@ class Srch:
         state["accepted"] = True
         if action[0] == 0 and action[1] in (OP_VERIFY, OP_PATH):
             self.claimed += 1
-        self.push(self.now + self.corner.accept_latency * CLK, "accept", packet, action)
+        self.push(self.now + self.corner.accept_latency * self.clk, "accept", packet, action)
         self.last_packet_done = self.now
         self.packet_index += 1
         self.packet_state = None
@@ -766,7 +767,7 @@ class Srch:
 
     def cut_link(self, note):
         """Outcome of rst_n for every report that has not left yet."""
-        margin = 8 * CLK
+        margin = 8 * self.clk
         for report in self.reports:
             if report.status == "sent" and report.end is not None and report.end > self.now - margin:
                 report.status = "optional"
@@ -796,7 +797,7 @@ class Srch:
 
     def on_rst_release(self, with_smp):
         self.core_in_reset = False
-        self.core_ready = self.now + self.corner.release_latency * CLK
+        self.core_ready = self.now + self.corner.release_latency * self.clk
         self.push(self.core_ready, "wake")
         if with_smp:
             report = self.add_report(RPT_STATUS, 0, [STATUS_RESTART], "search", note="restart after both resets")
@@ -808,7 +809,7 @@ class Srch:
         self.smp_reset_until = max(self.smp_reset_until or 0, release + 2 * self.smp)
         self.epoch_i = []
         self.epoch_q = []
-        self.push(self.now + self.corner.restart_latency * CLK, "restart")
+        self.push(self.now + self.corner.restart_latency * self.clk, "restart")
 
     def on_restart(self):
         self.log("restart")
@@ -829,7 +830,7 @@ def compared_key(report):
     return tuple(w if i not in report.not_compared else None for i, w in enumerate(report.words))
 
 
-def expected_reports(samples, packets, events, desp_per_gen, smp=SMP):
+def expected_reports(samples, packets, events, desp_per_gen, smp=SMP, clk=CLK):
     """Reports that the RTL must send, the same at both timing corners.
 
     Returns the early corner's reports in the order sent, each with its status
@@ -837,8 +838,8 @@ def expected_reports(samples, packets, events, desp_per_gen, smp=SMP):
     the corners disagree on a required report.
     """
     runs = []
-    for corner in corners(desp_per_gen, smp):
-        model = Srch(samples, packets, events, desp_per_gen, corner, smp)
+    for corner in corners(desp_per_gen, smp, clk):
+        model = Srch(samples, packets, events, desp_per_gen, corner, smp, clk)
         runs.append((model, model.run()))
 
     by_header = []

@@ -1,0 +1,121 @@
+# ============================================================================
+# srch_final_cases_75.toml : locked cases at 13.333 ns, final revision
+# ============================================================================
+
+# make bench-locked runs design and bench from this configuration: the
+# locked cases at 13.333 ns on the grade's RTL, against the 75 MHz limits.
+include = ["signoff/srch_final.limits.toml", "signoff/srch_final_sources.toml"]
+design  = "build/final/design_75.json"
+
+[files]
+synth = "build/final/flow/results/synth/srch.v"
+def   = "build/final/flow/final/srch.def"
+gds   = "build/final/flow/final/srch.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/srch_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/srch_shift.sdc"]
+
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+
+# The layout was made with the flow's copy of the LEF, which adds an antenna
+# gate area to every input pin.
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/final/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["build/final/tree/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+[[timing.macro_pin]]
+name   = ["u_ram_*.u_macro/addr0*", "u_ram_*.u_macro/wmask0*", "u_ram_*.u_macro/addr1*"]
+reason = "The SRAM Liberty sets 0.04 ns on its address and mask pins, which no sky130_fd_sc_hd cell meets at the slow corner, so these pins are held to the SDC's 0.75 ns limit (design review finding 14)."
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "The chains are swapped and stitched in the layout flow, so the RTL ties scan_out low and leaves scan_in unread. scan_en is held low, as in operation: the RTL reads it only as the clock gates' test enable, which shift mode raises."
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_smp_if.wr_gray", "u_smp_if.rd_gray"]
+reason = "Gray-coded pointers of the sample FIFO, of which one bit changes on each write or read, taken by two-stage synchronizers in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_smp_if.fifo_mem"]
+reason = "FIFO words, read only at entries that the synchronized write pointer shows as written, and held until the synchronized read pointer frees them"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "smp_rst_n"]
+to     = ["u_smp_if.u_wr_reset_sync.*", "u_smp_if.u_rd_reset_sync.*"]
+modes  = ["func"]
+reason = "Either reset pin clears the whole FIFO, so both are asserted into each side at once and released by that side's own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.*"]
+modes  = ["func"]
+reason = "The core reset is asserted at once and released by its own synchronizer on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["smp_rst_n"]
+to     = ["u_smp_if.u_restart_sync.*"]
+reason = "The sample reset is brought into clk as a level by the restart synchronizer, which restarts the time base"
+
+# ----------------------------------------------------------------------------
+# Antenna-2 figures
+# ----------------------------------------------------------------------------
+
+# Diversity run of the bench, with the bounds that the plan derives in
+# section 12.3
+[[goal]]
+figure = "bench_antenna2_missed_flags"
+max    = 0
+
+[[goal]]
+figure = "bench_antenna2_false_flags"
+max    = 0
+
+[[goal]]
+figure = "bench_antenna2_offset_min_db"
+min    = 8.0
+
+[[goal]]
+figure = "bench_antenna2_offset_max_db"
+max    = 12.2
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The abstract and the Liberty models that chip integration takes, committed
+# by make handoff-commit and compared with those that make handoff just built
+[[rebuilt]]
+committed = "views/final/srch.lef"
+built     = "build/final/flow/handoff/srch.lef"
+
+[[rebuilt]]
+committed = "views/final/srch_*.lib"
+built     = "build/final/flow/handoff/srch_*.lib"
