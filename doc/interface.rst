@@ -119,6 +119,37 @@ When both resets are asserted together and smp_rst_n stays low for more than
 three clk cycles after rst_n is released, the core sees a sample restart as
 well and sends a STATUS report.
 
+1.4 Stream link timing
+----------------------
+
+Both links are registered at their pins. s_axis_tdata, s_axis_tvalid and
+s_axis_tlast are loaded into pin registers and reach no other logic, and
+s_axis_tready is a register that depends on no input of its own cycle. The
+configuration parser takes its words from a three-word input buffer behind
+the pin registers. m_axis_tdata, m_axis_tvalid and m_axis_tlast leave a
+two-word output slice, an output register and a skid register, and
+m_axis_tready drives nothing but the load of these two. Each link moves one
+word per cycle.
+
+The table below gives the latencies in clk cycles when no earlier word waits
+in the link, counted from the cycle at whose end a word is transferred or in
+which the named condition first holds (cycle 0).
+
+=========================================== ============================================ ======
+From (cycle 0)                              To                                           Cycles
+=========================================== ============================================ ======
+Last word of a configuration packet         The packet's action is taken                 2
+accepted
+Last word of a WRITE accepted               The written registers hold the new values    4
+The action of a held packet can be taken    s_axis_tready high for its last word         1
+A report word leaves its source             The word on m_axis_tdata with m_axis_tvalid  1
+m_axis_tready high on a held word           The next word on m_axis, if one is ready     1
+=========================================== ============================================ ======
+
+While m_axis_tready is low, the slice takes one word more from its source
+into the skid register, and m_axis_tdata and m_axis_tlast stay unchanged until
+the held word is accepted.
+
 2 Time base and timing conventions
 ==================================
 
@@ -199,7 +230,18 @@ s_axis_tready is low while a packet's action cannot be taken: a VERIFY or PATH
 with the job queue full, a CAPTURE while another capture is pending, or any
 packet whose report cannot yet be queued. The packet is then held on its last
 word until the action is taken. Words of a packet before its last are always
-accepted.
+accepted, the word after a header at most one cycle late.
+
+The link decodes each packet from the word in its pin registers, one word
+behind the pins, so the word after a header can reach the pins before the
+header is decoded. While the job queue is full, a capture is pending or
+running, a PROFILE report is in progress or a configuration response waits,
+and while a packet that needs one of these is on its way to the parser,
+s_axis_tready is therefore low in the cycle after each cycle in which a header
+can be accepted. A word that is already in srch when its action becomes
+blocked, for example because a search round takes the last queue entry in the
+same cycle, waits in the input buffer instead. s_axis_tready is low while the
+buffer lacks a place for each word that can still arrive.
 
 4 Registers
 ===========
@@ -257,8 +299,9 @@ ps_pre, auto_path, SLOT    The verification result that queues a path search
 A host write to SLOT in the cycle of an automatic increment wins. A STATUS
 flag that is set in the cycle of its clear stays set. REG_DATA holds the
 registers as they were when the READ executed, and TIME gives the time base
-that the next sample will get. A WRITE takes effect in the cycle after its
-last word.
+that the next sample will get. A WRITE takes effect four cycles after its
+last word is accepted (section 1.4), so a READ packet that follows it returns
+the written values.
 
 5 Automatic search round
 ========================
@@ -445,6 +488,13 @@ configuration link (section 3.2).
 
 Reports from the dwell FIFO go first, then search reports, then configuration
 responses, then PROFILE reports, each at a packet boundary.
+
+The source of the next report is chosen once the last word of the report
+before it has entered the output slice, where it can still wait behind one
+more word (section 1.4). The priority therefore applies among the sources that
+are ready at that point, and the order between reports of different sources
+is free. The words of a report and the reports of one source keep their
+order.
 
 7 Throughput
 ============

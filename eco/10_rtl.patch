@@ -109,7 +109,7 @@ index 5e58313..01eedc5 100644
      .dw_valid       (dw_valid),
      .dw_data        (dw_data),
 diff --git a/rtl/srch_cfg_rx.sv b/rtl/srch_cfg_rx.sv
-index 9f1ca3e..8bd980a 100644
+index f94415f..8fac3f2 100644
 --- a/rtl/srch_cfg_rx.sv
 +++ b/rtl/srch_cfg_rx.sv
 @@ -42,6 +42,7 @@ module srch_cfg_rx #(
@@ -128,7 +128,7 @@ index 9f1ca3e..8bd980a 100644
  
    localparam logic [2:0] C_NONE    = 3'd0;
    localparam logic [2:0] C_READ    = 3'd1;
-@@ -471,7 +473,7 @@ module srch_cfg_rx #(
+@@ -534,7 +536,7 @@ module srch_cfg_rx #(
  
    logic [13:0] stage_psc;
    logic [7:0]  stage_ssc;
@@ -137,7 +137,7 @@ index 9f1ca3e..8bd980a 100644
    logic [19:0] stage_path;
    logic [1:0]  stage_clear;
    logic [3:0]  stage_slot;
-@@ -518,7 +520,7 @@ module srch_cfg_rx #(
+@@ -581,7 +583,7 @@ module srch_cfg_rx #(
              stage_written[3] <= 1'b1;
            end
            4'h4: begin
@@ -146,7 +146,7 @@ index 9f1ca3e..8bd980a 100644
              stage_written[4] <= 1'b1;
            end
            4'h5: begin
-@@ -550,6 +552,7 @@ module srch_cfg_rx #(
+@@ -613,6 +615,7 @@ module srch_cfg_rx #(
        ssc_frames    <= 4'd1;
        ssc_shift     <= 4'd7;
        ver_thr       <= 8'h40;
@@ -154,7 +154,7 @@ index 9f1ca3e..8bd980a 100644
        prf_shift     <= 3'd4;
        path_thr      <= 8'h60;
        ps_pre        <= 8'h20;
-@@ -571,7 +574,8 @@ module srch_cfg_rx #(
+@@ -634,7 +637,8 @@ module srch_cfg_rx #(
          ssc_shift  <= stage_ssc[7:4];
        end
        if (commit & stage_written[4]) begin
@@ -164,7 +164,7 @@ index 9f1ca3e..8bd980a 100644
        end
        if (commit & stage_written[5]) begin
          prf_shift <= stage_path[2:0];
-@@ -608,7 +612,7 @@ module srch_cfg_rx #(
+@@ -671,7 +675,7 @@ module srch_cfg_rx #(
    logic        snapshot_gclk;
    logic [13:0] snapshot_psc;
    logic [7:0]  snapshot_ssc;
@@ -173,7 +173,7 @@ index 9f1ca3e..8bd980a 100644
    logic [19:0] snapshot_path;
    logic [3:0]  snapshot_status;
    logic [3:0]  snapshot_slot;
-@@ -624,7 +628,7 @@ module srch_cfg_rx #(
+@@ -687,7 +691,7 @@ module srch_cfg_rx #(
    always_ff @(posedge snapshot_gclk) begin
      snapshot_psc    <= {psc_excl, psc_shift, psc_slots};
      snapshot_ssc    <= {ssc_shift, ssc_frames};
@@ -182,7 +182,7 @@ index 9f1ca3e..8bd980a 100644
      snapshot_path   <= {auto_path, ps_pre, path_thr, prf_shift};
      snapshot_status <= status_bits;
      snapshot_slot   <= slot;
-@@ -687,7 +691,7 @@ module srch_cfg_rx #(
+@@ -750,7 +754,7 @@ module srch_cfg_rx #(
          read_word = 32'h53524348;
        end
        4'h1: begin
@@ -191,7 +191,7 @@ index 9f1ca3e..8bd980a 100644
        end
        4'h2: begin
          read_word = {10'd0, snapshot_psc[13:8], 4'd0, snapshot_psc[7:4], 4'd0, snapshot_psc[3:0]};
-@@ -696,7 +700,7 @@ module srch_cfg_rx #(
+@@ -759,7 +763,7 @@ module srch_cfg_rx #(
          read_word = {20'd0, snapshot_ssc[7:4], 4'd0, snapshot_ssc[3:0]};
        end
        4'h4: begin
@@ -824,7 +824,7 @@ index 186b390..fc31434 100644
        res_verified <= !ctx_kind && res_verified_reg;
        res_auto     <= ctx_auto;
 diff --git a/rtl/srch_rpt_tx.sv b/rtl/srch_rpt_tx.sv
-index 3322a9f..493d4a2 100644
+index 4509cb3..fb14c7b 100644
 --- a/rtl/srch_rpt_tx.sv
 +++ b/rtl/srch_rpt_tx.sv
 @@ -17,6 +17,7 @@ module srch_rpt_tx (
@@ -909,7 +909,7 @@ index 3322a9f..493d4a2 100644
      end
    end
  
-@@ -284,9 +294,9 @@ module srch_rpt_tx (
+@@ -305,10 +315,10 @@ module srch_rpt_tx (
    // Protocol checks
    // ==========================================================================
  
@@ -919,8 +919,9 @@ index 3322a9f..493d4a2 100644
    credit_reserved:     assert property (@(posedge clk) disable iff (!rst_n) !(credit_take & ~credit_avail));
 -  alloc_in_range:      assert property (@(posedge clk) disable iff (!rst_n) fifo_alloc <= 5'd16);
 +  alloc_in_range:      assert property (@(posedge clk) disable iff (!rst_n) fifo_alloc <= 5'(FIFO_DEPTH));
- 
- endmodule
+   slice_no_overflow:   assert property (@(posedge clk) disable iff (!rst_n) !(word_move & skid_valid));
+   held_word_stable:    assert property (@(posedge clk) disable iff (!rst_n)
+                                         !($past(m_axis_tvalid & ~m_axis_tready)
 diff --git a/rtl/srch_sched.sv b/rtl/srch_sched.sv
 index 8631f34..12fd80c 100644
 --- a/rtl/srch_sched.sv

@@ -76,53 +76,87 @@ module srch_cfg_rx #(
   localparam logic [2:0] C_PROFILE = 3'd4;
 
   // ==========================================================================
-  // Input and skid registers
+  // Pin registers
   // ==========================================================================
 
-  logic        accept;
-  logic        in_valid;
-  logic [31:0] in_data;
-  logic        in_last;
-  logic        skid_valid;
-  logic [31:0] skid_data;
-  logic        skid_last;
-  logic        skid_valid_next;
-  logic        in_take;
-  logic        stall;
-
-  assign accept          = s_axis_tvalid & s_axis_tready;
-  assign in_take         = in_valid & ~stall;
-  assign skid_valid_next = skid_valid ? ~in_take : (accept & in_valid & ~in_take);
+  // s_axis reaches nothing but these registers, which hold the word accepted
+  // in the cycle before.
+  logic        rx_valid;
+  logic [31:0] rx_data;
+  logic        rx_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_valid   <= 1'b0;
-      skid_valid <= 1'b0;
+      rx_valid <= 1'b0;
     end else begin
-      skid_valid <= skid_valid_next;
-      if (skid_valid) begin
-        in_valid <= 1'b1;
-      end else if (accept) begin
-        in_valid <= 1'b1;
-      end else if (in_take) begin
-        in_valid <= 1'b0;
-      end
+      rx_valid <= s_axis_tvalid & s_axis_tready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (skid_valid) begin
+    if (s_axis_tready) begin
+      rx_data <= s_axis_tdata;
+      rx_last <= s_axis_tlast;
+    end
+  end
+
+  // ==========================================================================
+  // Input buffer
+  // ==========================================================================
+
+  // Entry 0 is the word at the parser. Three entries are needed because
+  // s_axis_tready is set from a count that is two words behind the pins.
+  localparam int BUFFER_DEPTH = 3;
+
+  logic [2:0]  buffer_count;
+  logic [2:0]  buffer_count_after;
+  logic [2:0]  buffer_count_next;
+  logic [31:0] buffer_data  [BUFFER_DEPTH];
+  logic        buffer_last  [BUFFER_DEPTH];
+  logic [2:0]  buffer_class [BUFFER_DEPTH];
+  logic        in_valid;
+  logic [31:0] in_data;
+  logic        in_last;
+  logic        in_take;
+  logic        stall;
+  logic        room_next;
+
+  logic       track_in_packet;
+  logic [2:0] track_class;
+  logic       track_path_first;
+
+  assign in_valid           = (buffer_count != 3'd0);
+  assign in_data            = buffer_data[0];
+  assign in_last            = buffer_last[0];
+  assign in_take            = in_valid & ~stall;
+  assign buffer_count_after = buffer_count - 3'(in_take);
+  assign buffer_count_next  = buffer_count_after + 3'(rx_valid);
+
+  // room for a word accepted now and one in the next cycle
+  assign room_next = (buffer_count_next + 3'(s_axis_tready)) <= 3'd2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_count <= '0;
+    end else begin
+      buffer_count <= buffer_count_next;
+    end
+  end
+
+  // each word carries the class that the boundary gave it
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < BUFFER_DEPTH - 1; e++) begin
       if (in_take) begin
-        in_data <= skid_data;
-        in_last <= skid_last;
+        buffer_data[e]  <= buffer_data[e + 1];
+        buffer_last[e]  <= buffer_last[e + 1];
+        buffer_class[e] <= buffer_class[e + 1];
       end
-    end else if (accept) begin
-      if (~in_valid | in_take) begin
-        in_data <= s_axis_tdata;
-        in_last <= s_axis_tlast;
-      end else begin
-        skid_data <= s_axis_tdata;
-        skid_last <= s_axis_tlast;
+    end
+    for (int e = 0; e < BUFFER_DEPTH; e++) begin
+      if (rx_valid & (buffer_count_after == 3'(e))) begin
+        buffer_data[e]  <= rx_data;
+        buffer_last[e]  <= rx_last;
+        buffer_class[e] <= track_class;
       end
     end
   end
@@ -131,35 +165,41 @@ module srch_cfg_rx #(
   // Ready prediction
   // ==========================================================================
 
-  // The boundary tracks which accepted word is the last stated word of a
-  // packet whose action can block, so that s_axis_tready is already low when
-  // that word arrives. The parser still stalls on any word whose action it
-  // cannot take, which covers the races that prediction misses.
-  logic       track_in_packet;
-  logic [2:0] track_class;
-  logic       track_path_first;
+  // The boundary tracks which word is the last stated word of a packet whose
+  // action can block, so that s_axis_tready is already low when that word
+  // arrives. It decodes the word in the pin registers, so the word at the
+  // pins may already be the one after it. When that word can be a header,
+  // tready therefore drops for one cycle while any of the resources is taken.
+  // The parser still stalls on any word whose action it cannot take, which
+  // covers the races that prediction misses.
   logic       track_in_packet_next;
   logic [2:0] track_class_next;
   logic       track_path_first_next;
   logic [7:0] arrive_opcode;
   logic [7:0] arrive_length;
+  logic [7:0] pending;
+  logic       blocked_read;
+  logic       blocked_job;
+  logic       blocked_capture;
+  logic       blocked_profile;
   logic       class_blocked;
+  logic       after_blocked;
   logic       response_valid;
   logic       response_fill;
 
-  assign arrive_opcode = s_axis_tdata[31:24];
-  assign arrive_length = s_axis_tdata[23:16];
+  assign arrive_opcode = rx_data[31:24];
+  assign arrive_length = rx_data[23:16];
 
   always_comb begin
     track_in_packet_next  = track_in_packet;
     track_class_next      = track_class;
     track_path_first_next = track_path_first;
-    if (accept) begin
+    if (rx_valid) begin
       if (~track_in_packet) begin
-        track_in_packet_next  = ~s_axis_tlast;
+        track_in_packet_next  = ~rx_last;
         track_class_next      = C_NONE;
         track_path_first_next = 1'b0;
-        if (~s_axis_tlast & (arrive_length == 8'd1)) begin
+        if (~rx_last & (arrive_length == 8'd1)) begin
           case (arrive_opcode)
             OP_READ: begin
               track_class_next = C_READ;
@@ -178,37 +218,59 @@ module srch_cfg_rx #(
             end
           endcase
         end
-        if (~s_axis_tlast & (arrive_length == 8'd2) & (arrive_opcode == OP_PATH)) begin
+        if (~rx_last & (arrive_length == 8'd2) & (arrive_opcode == OP_PATH)) begin
           track_path_first_next = 1'b1;
         end
       end else begin
-        track_in_packet_next  = ~s_axis_tlast;
-        track_class_next      = (~s_axis_tlast & track_path_first) ? C_JOB : C_NONE;
+        track_in_packet_next  = ~rx_last;
+        track_class_next      = (~rx_last & track_path_first) ? C_JOB : C_NONE;
         track_path_first_next = 1'b0;
       end
     end
   end
 
-  // a command issued in this cycle counts as taking its resource
+  // classes of the words in the pin registers and the buffer
+  always_comb begin
+    pending = '0;
+    if (rx_valid) begin
+      pending[track_class] = 1'b1;
+    end
+    for (int e = 0; e < BUFFER_DEPTH; e++) begin
+      if (buffer_count > 3'(e)) begin
+        pending[buffer_class[e]] = 1'b1;
+      end
+    end
+  end
+
+  // a word on its way to the parser counts as taking its resource
+  assign blocked_read    = response_valid | response_fill | pending[C_READ];
+  assign blocked_job     = ~job_space | pending[C_JOB];
+  assign blocked_capture = ~cap_free | pending[C_CAPTURE];
+  assign blocked_profile = prof_busy | pending[C_PROFILE];
+
   always_comb begin
     case (track_class_next)
       C_READ: begin
-        class_blocked = response_valid | response_fill;
+        class_blocked = blocked_read;
       end
       C_JOB: begin
-        class_blocked = ~job_space | cmd_verify | cmd_path;
+        class_blocked = blocked_job;
       end
       C_CAPTURE: begin
-        class_blocked = ~cap_free | cmd_capture;
+        class_blocked = blocked_capture;
       end
       C_PROFILE: begin
-        class_blocked = prof_busy | prof_req;
+        class_blocked = blocked_profile;
       end
       default: begin
         class_blocked = 1'b0;
       end
     endcase
   end
+
+  // the word after the next, if the next is accepted in this cycle
+  assign after_blocked = ~track_in_packet_next ? (blocked_read | blocked_job | blocked_capture | blocked_profile)
+                                               : (track_path_first_next & blocked_job);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -220,7 +282,7 @@ module srch_cfg_rx #(
       track_in_packet  <= track_in_packet_next;
       track_class      <= track_class_next;
       track_path_first <= track_path_first_next;
-      s_axis_tready    <= ~skid_valid_next & ~class_blocked;
+      s_axis_tready    <= room_next & ~class_blocked & ~(s_axis_tready & after_blocked);
     end
   end
 
@@ -414,8 +476,9 @@ module srch_cfg_rx #(
   assign prof_slot  = in_data[3:0];
   assign prof_tag   = parse_tag;
 
-  assign cfg_job_claim = (track_in_packet & ((track_class == C_JOB) | track_path_first))
-                       | (parse_in_packet & ~parse_discard & ((parse_opcode == OP_VERIFY) | (parse_opcode == OP_PATH)));
+  // from the cycle in which a job's last word can be accepted until it is queued
+  assign cfg_job_claim = (track_in_packet_next & ((track_class_next == C_JOB) | track_path_first_next))
+                       | pending[C_JOB];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -762,6 +825,9 @@ module srch_cfg_rx #(
   // Protocol checks
   // ==========================================================================
 
-  no_accept_when_full: assert property (@(posedge clk) disable iff (!rst_n) !(accept & skid_valid));
+  no_accept_when_full: assert property (@(posedge clk) disable iff (!rst_n)
+                                        !(rx_valid & ~in_take & (buffer_count == 3'(BUFFER_DEPTH))));
+  ready_with_room:     assert property (@(posedge clk) disable iff (!rst_n)
+                                        !(s_axis_tready & ((buffer_count + 3'(rx_valid)) > 3'd2)));
 
 endmodule

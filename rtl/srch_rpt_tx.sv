@@ -193,6 +193,9 @@ module srch_rpt_tx (
 
   logic [2:0]  source;
   logic        out_free;
+  logic        skid_valid;
+  logic [31:0] skid_data;
+  logic        skid_last;
   logic        word_ready;
   logic [31:0] word_data;
   logic        word_last;
@@ -230,7 +233,10 @@ module srch_rpt_tx (
     endcase
   end
 
-  assign word_move     = out_free & word_ready;
+  // A word leaves its source whenever the skid register is empty. The
+  // sources, the FIFO count and credit_avail therefore never see
+  // m_axis_tready, which reaches only the output slice.
+  assign word_move     = ~skid_valid & word_ready;
   assign fifo_pop      = word_move & (source == S_FIFO);
   assign srch_rpt_take = word_move & (source == S_SEARCH);
   assign cfg_rpt_take  = word_move & (source == S_CONFIG);
@@ -263,19 +269,34 @@ module srch_rpt_tx (
   end
 
   // ==========================================================================
-  // Output register
+  // Output slice
   // ==========================================================================
+
+  // skid register, loaded when a word moves while the output word is held
+  always_ff @(posedge clk) begin
+    if (word_move & ~out_free) begin
+      skid_data <= word_data;
+      skid_last <= word_last;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      skid_valid    <= 1'b0;
       m_axis_tvalid <= 1'b0;
       m_axis_tlast  <= 1'b0;
       m_axis_tdata  <= '0;
-    end else if (out_free) begin
-      m_axis_tvalid <= word_ready;
-      if (word_ready) begin
-        m_axis_tlast <= word_last;
-        m_axis_tdata <= word_data;
+    end else begin
+      skid_valid <= ~out_free & (skid_valid | word_move);
+      if (out_free) begin
+        m_axis_tvalid <= skid_valid | word_move;
+        if (skid_valid) begin
+          m_axis_tlast <= skid_last;
+          m_axis_tdata <= skid_data;
+        end else if (word_move) begin
+          m_axis_tlast <= word_last;
+          m_axis_tdata <= word_data;
+        end
       end
     end
   end
@@ -288,5 +309,10 @@ module srch_rpt_tx (
   fifo_write_reserved: assert property (@(posedge clk) disable iff (!rst_n) !(dw_valid & (fifo_alloc <= fifo_count)));
   credit_reserved:     assert property (@(posedge clk) disable iff (!rst_n) !(credit_take & ~credit_avail));
   alloc_in_range:      assert property (@(posedge clk) disable iff (!rst_n) fifo_alloc <= 5'd16);
+  slice_no_overflow:   assert property (@(posedge clk) disable iff (!rst_n) !(word_move & skid_valid));
+  held_word_stable:    assert property (@(posedge clk) disable iff (!rst_n)
+                                        !($past(m_axis_tvalid & ~m_axis_tready)
+                                          && !(m_axis_tvalid && (m_axis_tdata === $past(m_axis_tdata))
+                                               && (m_axis_tlast === $past(m_axis_tlast)))));
 
 endmodule
