@@ -74,6 +74,15 @@ export MACRO_PLACE_HALO       = $(FP_MACRO_HALO_UM) $(FP_MACRO_HALO_UM)
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY          = 0.60
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/placement_seed.tcl
+export GLOBAL_PLACEMENT_ARGS  = -skip_initial_place
+
+# Placement is driven by wire length and routes, not by timing. Weighted by
+# the slack of the netlist before repair, it took the base to 2.45 m of
+# wire at global placement against 1.85 m without, and global routing
+# overflowed on 4.8% of the die (run record r19). Repair after placement and
+# after the tree closes timing.
+export GPL_TIMING_DRIVEN      = 0
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/cell_padding.tcl
 export CELL_PADDING_TCL       = $(FLOW_DIR)/cell_padding.tcl
@@ -100,7 +109,23 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cell_padding.tcl
 CTS_CELLS = clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 buf_4 buf_6 buf_8 buf_12 buf_16 \
             clkinv_4 clkinv_8 clkinv_16 inv_4 inv_6 inv_8 inv_12 inv_16
 
+# Leaf clusters are bounded, because unbounded ones let one changed net move
+# the whole tree (1,193 against 2,017 buffers and 0.40 ns of insertion, run
+# record r15). The 18,400 registers and clock gates stand 8,900 to 12,700 per
+# mm2 in channels A and B and the east column, where a circle of 55 to 65 um
+# holds 30 of them, and 1,100 per mm2 in the column channels beside the
+# macros (make sink-density). A diameter of 120 um, about twice the dense
+# regions' figure for the clusters' uneven shapes, lets the size of 30 bind
+# there, and binds itself in the column channels at about 13 sinks. On two
+# placements a size of 20 and a diameter of 80 um bound almost everywhere
+# (leaf fanouts of 5 to 9, 2,375 and 2,685 buffers) and moved insertion by
+# 0.47 ns, against 0.01 ns with these bounds (run record r19).
+CTS_CLUSTER_SINKS       = 30
+CTS_CLUSTER_DIAMETER_UM = 120
+
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_slew 0.180 \
+                                -sink_clustering_size $(CTS_CLUSTER_SINKS) \
+                                -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER_UM) \
                                 -buf_list {$(addprefix sky130_fd_sc_hd__,$(CTS_CELLS))}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/clock_repair.tcl

@@ -165,7 +165,7 @@ START_DIR       = $(FLOW_BUILD)/start
 FLOOR_SCRIPTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/macros.tcl \
   $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/tapcell.tcl $(FLOW_DIR)/pdn.tcl
 FLOOR_START   =
-PLACE_SCRIPTS = $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/cell_padding.tcl
+PLACE_SCRIPTS = $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/cell_padding.tcl $(FLOW_DIR)/placement_seed.tcl
 CTS_SCRIPTS   = $(FLOW_DIR)/clock_repair.tcl $(FUNC_SDC)
 GRT_SCRIPTS   = $(FLOW_DIR)/route_layers.tcl $(FLOW_DIR)/antenna_repair.tcl
 

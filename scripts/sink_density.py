@@ -97,12 +97,12 @@ def main():
     header = f"{'region':<20} {'sinks':>6} {'area mm2':>9} {'sinks/mm2':>10}"
     header += "".join(f" {'span ' + str(size):>9}" for size in arguments.cluster)
     print(f"{len(sinks)} clock sinks of clk (registers and clock gates), 9 SRAMs")
-    print("span N: side in um of a square that holds N sinks at the region's mean density")
+    print("span N: diameter in um of a circle that holds N sinks at the region's mean density")
     print(header)
     for name in counts:
         area = areas[name] / 1e6
         density = counts[name] / area if area > 0 else 0.0
-        spans = "".join(f" {math.sqrt(size / density) * 1000 if density else float('inf'):>9.1f}"
+        spans = "".join(f" {math.sqrt(4 * size / (math.pi * density)) * 1000 if density else float('inf'):>9.1f}"
                         for size in arguments.cluster)
         print(f"{name:<20} {counts[name]:>6} {area:>9.3f} {density:>10.0f}{spans}")
 
