@@ -96,10 +96,12 @@ export CELL_PADDING_TCL       = $(FLOW_DIR)/cell_padding.tcl
 # again with propagated clocks.
 export PRE_CTS_TCL            = $(FLOW_DIR)/cell_padding.tcl
 
-# Leaves aim at 180 ps of clock slew at the slow corner, in place of the
-# libraries' 163 ps, which took the tree to 15 levels and 3.26 ns of insertion
-# (run r08). Sign-off caps clock-pin slew at 150 ps at the typical corner,
-# about 1.6 times below the slow one.
+# Leaves aim at 150 ps of clock slew at the slow corner. At 180 ps, which
+# release 1.1 used, the grade's base tree reached 3.41 ns of insertion at ss
+# once routed, against the 3.5 ns limit and the plan's 3.2 ns target. On the
+# same placement 150 ps gave 3.11 ns at the tree step in place of 3.54 ns,
+# with 1,988 buffers in place of 1,627 (run record r19). Sign-off caps
+# clock-pin slew at 150 ps at the typical corner.
 #
 # The tree's cells are named. With the clock gates of the SRAMs and the
 # despreaders, the builder kept to the clkbuf family when left to choose,
@@ -123,7 +125,7 @@ CTS_CELLS = clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 buf_4 buf_6 buf_8 buf_12 buf_16
 CTS_CLUSTER_SINKS       = 30
 CTS_CLUSTER_DIAMETER_UM = 120
 
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_slew 0.180 \
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_slew 0.150 \
                                 -sink_clustering_size $(CTS_CLUSTER_SINKS) \
                                 -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER_UM) \
                                 -buf_list {$(addprefix sky130_fd_sc_hd__,$(CTS_CELLS))}

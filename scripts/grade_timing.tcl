@@ -58,4 +58,11 @@ report_worst_slack -min >> $report
 report_tns >> $report
 report_checks -path_delay $delay -group_path_count $paths -endpoint_path_count 1 \
   -slack_max $slack -fields {input_pin fanout cap slew} -digits 3 >> $report
+
+# SRAM read paths, which have half a period from the falling edge of clk0
+set sram_clocks [get_pins -quiet -hierarchical */clk0]
+if {[llength $sram_clocks]} {
+  report_checks -path_delay max -from $sram_clocks -group_path_count 9 -endpoint_path_count 1 \
+    -format end > [file rootname $report]_sram.txt
+}
 puts "GRADE TIMING DONE"
