@@ -316,10 +316,8 @@ equivalence-routed-fails: $(SPOILED)/srch.v $(EQUIV_DIR)/reference.v
 # the integration notes include. It fails where a pin or the die differs.
 PIN_DEFS = $(BUILD)/flow/final/srch.def $(BUILD)/final/flow/final/srch.def
 
-.PHONY: pin-table
-pin-table:
-	$(MAKE) --no-print-directory final REVISION=base
-	$(MAKE) --no-print-directory final REVISION=final
+# $(1) base DEF, $(2) final DEF, $(3) table written
+define pin_table
 	{ printf '%s\n' '..' \
 	    '   ==========================================================================' \
 	    '   pins.rst : generated pin table of both revisions' \
@@ -328,20 +326,42 @@ pin-table:
 	    '      python3 scripts/pin_table.py --base BASE_DEF --final FINAL_DEF' '' \
 	    '   where BASE_DEF and FINAL_DEF are the srch.def files that make final' \
 	    '   writes for the base and the final revision.' ''; \
-	  $(PYTHON) scripts/pin_table.py --base $(word 1,$(PIN_DEFS)) --final $(word 2,$(PIN_DEFS)); } > doc/pins.rst.new
+	  $(PYTHON) scripts/pin_table.py --base $(1) --final $(2); } > $(3)
+endef
+
+.PHONY: pin-table pin-check pin-check-fails
+pin-table:
+	$(MAKE) --no-print-directory final REVISION=base
+	$(MAKE) --no-print-directory final REVISION=final
+	$(call pin_table,$(word 1,$(PIN_DEFS)),$(word 2,$(PIN_DEFS)),doc/pins.rst.new)
 	mv doc/pins.rst.new doc/pins.rst
 	@tail -1 doc/pins.rst
+
+# doc/pins.rst holds release 1.2's pins (commit b43df03). Both revisions'
+# layouts must give the same table, pin for pin. The second target moves one
+# pin of the base by 0.46 um, where the check must fail.
+pin-check:
+	mkdir -p $(BUILD)/pins
+	$(call pin_table,$(word 1,$(PIN_DEFS)),$(word 2,$(PIN_DEFS)),$(BUILD)/pins/pins.rst)
+	diff doc/pins.rst $(BUILD)/pins/pins.rst
+	@echo "both revisions' pins and die equal release 1.2's table"
+
+pin-check-fails:
+	mkdir -p $(BUILD)/pins
+	awk '/^ *- rst_n \+ NET/ { pin = 1 } pin && /FIXED \( / { sub(/FIXED \( [0-9]+/, "FIXED ( 1478210"); pin = 0 } { print }' \
+	  $(word 1,$(PIN_DEFS)) > $(BUILD)/pins/moved.def
+	! $(MAKE) --no-print-directory pin-check PIN_DEFS="$(BUILD)/pins/moved.def $(word 2,$(PIN_DEFS))" > $(BUILD)/pins/moved.log 2>&1
+	@grep "^rst_n .* 1478.210 " $(BUILD)/pins/pins.rst
+	@echo "the pin check failed on the moved pin, as it must"
 
 # Whole sign-off on the routed design. The command's clock latency counts
 # registers only, so the insertion cap is checked first on every flop and
 # SRAM clock pin of the routed layout. The floorplan check counts the scan
 # chains for the flush and holds the utilization to the plan's figure. The
 # hand-off views come before the sign-off, which compares the committed LEF
-# and Liberty models with them. The synthesized netlist of main's RTL is the
-# one that the equivalence check takes. With LAYOUT_FROM=metal, the default,
-# the layouts are release 1.1's with the metal change (flow/metal.mk). The
-# base comes first: the final revision's floorplan check compares its macros,
-# pins, taps and grid with the base's final layout.
+# and Liberty models with them. The base comes first: the final revision's
+# floorplan check compares its macros, pins, taps and grid with the base's
+# final layout.
 signoff:
 	$(MAKE) --no-print-directory synth final REVISION=base
 	$(MAKE) --no-print-directory check-floorplan REVISION=base LAYOUT_STAGE=route

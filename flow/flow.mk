@@ -26,14 +26,6 @@ ifeq ($(filter base final,$(REVISION)),)
 $(error REVISION is base or final, not $(REVISION))
 endif
 
-# metal, the default: release 1.1's routed layout with the metal change of
-# flow/metal.mk; or synthesis: routed from main's synthesis
-LAYOUT_FROM ?= metal
-
-ifeq ($(filter metal synthesis,$(LAYOUT_FROM)),)
-$(error LAYOUT_FROM is metal or synthesis, not $(LAYOUT_FROM))
-endif
-
 BASE_BUILD := $(FLOW_BUILD)
 ifeq ($(REVISION),final)
 FLOW_BUILD := $(realpath $(SRCH_ROOT)/build)/final/flow
@@ -202,13 +194,8 @@ $(CTS_DB): $(HASHES)/cts.sha $(PLACE_DB)
 $(GRT_DB): $(HASHES)/grt.sha $(CTS_DB)
 	$(FLOW_MAKE) do-5_1_grt
 
-# LAYOUT_FROM=metal takes the routed database from flow/metal.mk instead.
-ifeq ($(LAYOUT_FROM),synthesis)
-$(ROUTE_DB): $(GRT_DB) $(HASHES)/layout_from.sha
+$(ROUTE_DB): $(GRT_DB)
 	$(FLOW_MAKE) do-5_2_route
-endif
-
-include $(FLOW_DIR)/metal.mk
 
 # ----------------------------------------------------------------------------
 # Start of the final revision
@@ -622,7 +609,7 @@ equivalence-synth: $(EQUIV_DIR)/reference.v $(EQUIV_DIR)/synth_netlist.v
 # The final revision's pictures stay in its build folder.
 PICTURE_DIR = $(if $(filter final,$(REVISION)),$(FLOW_BUILD)/pictures,$(SRCH_ROOT)/doc)
 
-.PHONY: picture picture-cts picture-route picture-metal
+.PHONY: picture picture-cts picture-route
 picture: $(PLACE_DIR)/srch.def
 	@mkdir -p $(PICTURE_DIR)
 	DEF_IN=$< IMAGE_OUT=$(PICTURE_DIR)/srch_placed.png \
@@ -641,13 +628,6 @@ picture-route: $(ROUTE_DIR)/srch.def
 	DEF_IN=$< IMAGE_OUT=$(PICTURE_DIR)/srch_routed_small.png IMAGE_RESOLUTION=5 IMAGE_LAYERS='met1 met2 met3 met4' \
 	LEFS='$(KIT_LEF)/sky130_fd_sc_hd.tlef $(KIT_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)' \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(SRCH_ROOT)/scripts/layout_picture.tcl
-
-# the nets of the metal change on the routed layout, with each moved clk1
-# pin ringed and numbered as in the change's report
-picture-metal: $(ROUTE_DIR)/srch.def
-	@mkdir -p $(FLOW_BUILD)/pictures
-	$(PYTHON) $(SRCH_ROOT)/scripts/eco_picture.py --def $< --report $(METAL_REPORT) \
-	  --out $(FLOW_BUILD)/pictures/srch_metal_eco.png
 
 # the clock nets after the tree, drawn from each driver to its loads
 picture-cts: $(CTS_DIR)/srch.def
