@@ -173,8 +173,8 @@ the testbench's plusargs (``+test=NAME``).
    * - 30
      - With test_mode as every gate's test enable, the logic that feeds only a gate's enable is not observed in capture
      - Medium
-     - Kept, because every gate must be open in shift and in capture. The loss of capture coverage is stated in plan section 13.3
-     - Scan flush of every chain (make scan-shift); no capture check exists
+     - Closed in the 90 MHz grade: every gate's test enable is scan_en, so capture runs the functional enables (plan section 14.6)
+     - make scan-capture on the routed base (a stuck hold-gate enable shows in 24 bits), make scan-capture-fails on release 1.2's netlist
    * - 31
      - The symbol sums had lost their own load condition, so an enable wider than chip_valid changed the sums
      - Low
@@ -205,6 +205,91 @@ the testbench's plusargs (``+test=NAME``).
      - Medium
      - Run record r13, plan sections 8 and 13.5, and the whole sign-off of both revisions
      - Run record r13 and the release 1.1 run
+   * - 37
+     - Report link with m_axis_tready toggling every cycle, back-to-back packets and a word held across the skid register
+     - None
+     - No change: order, tlast and held words were right in a unit bench of 60 words, one word a cycle with tready high
+     - Assertions held_word_stable and slice_no_overflow in every run; no case toggles tready every cycle (open)
+   * - 38
+     - A header followed at once by its body while the job queue is full
+     - None
+     - No change: no last word was taken while the queue was full, and 40 of 40 VERIFY ran in tag order; each header costs one tready cycle while a resource is taken (interface section 3.2)
+     - Runs config_90 and workload_90, assertion no_accept_when_full
+   * - 39
+     - WRITE followed by READ or SEARCH after the extra cycle of the configuration link
+     - None
+     - No change: both paths moved by one cycle
+     - Runs config_90 and config (make bench-locked)
+   * - 40
+     - New logic on paths that failed at 11.111 ns (cfg_job_claim into the queue gates, the skid mux on u_sched to u_rpt_tx)
+     - Low
+     - No change once measured
+     - make path-classes on both revisions' routed layouts (run r20)
+   * - 41
+     - An SRAM's clock gate stopping clk0 after a selected edge when shift ends, now that its test enable is scan_en
+     - Low
+     - Test mode only: patterns must load deselect_pending with 1; the RTL keeps scan_en on all gates
+     - Open: no assertion in the scan capture bench
+   * - 42
+     - The scan_en edge to the gates' test enables is timed in no mode (no capture SDC)
+     - Low
+     - The tester must let scan_en settle for a shift period before the capture edge
+     - Open
+   * - 43
+     - Reset bypass with each FIFO side on its own pin in test mode; rst_n still clears the write side's synchronizer stages
+     - Low
+     - No change: functional mode is as before; that path keeps +1.36 ns in the routed base
+     - Sign-off timing and crossings of srch_90 and srch_final_90
+   * - 44
+     - Insertion against the 3.2 ns target and 3.5 ns limit, with the tree moving with the placement
+     - Medium
+     - Leaves at 150 ps; the base meets the target, the final revision does not (3.41 ns)
+     - make check-insertion (runs r20 and f08), run record r19
+   * - 45
+     - Power scaled by 1.2 over a run whose sample-paced part takes more cycles, and a larger tree
+     - Low
+     - No change: scaling every part by 1.2 is an upper bound, and the margin is about 10 mW
+     - Power check of srch_90 and srch_final_90
+   * - 46
+     - SRAM read in half a period rests on a typical view and a 50% duty cycle
+     - Low
+     - Duty cycle stated in plan section 14.4
+     - make path-classes (SRAM read file), runs r20 and f08
+   * - 47
+     - Interface section 6.6 called the order between reports of different sources free
+     - Low
+     - Reworded: the priority applies among the sources ready when the next report is chosen
+     - Testbench matches reports by header; order between sources not checked
+   * - 48
+     - Documents gave test_mode as the gates' test enable, 13.333 ns and 180 ps leaves
+     - Low
+     - Plan sections 1, 5, 6, 8 and 13.3 and the interface port table updated
+     - Reading
+   * - 49
+     - Cases at the grade's clock
+     - None
+     - NAME_90 cases from the generator at 11.111 ns, the locked cases byte for byte at 13.333 ns
+     - make cases-check, bench of srch_90 and srch_final_90, make bench-locked
+   * - 50
+     - Older releases checked against today's lock
+     - None
+     - Releases 1.1 and 1.2 take today's locked files copied in, release 1.0 its own commit's
+     - Run record lock_recipes
+   * - 51
+     - Power budget with the SRAM estimate held
+     - None
+     - Goals of 90.6 and 93.0 mW hold the 27.0 mW of SRAM estimate and scale the rest
+     - Power check of srch_90 and srch_final_90
+   * - 52
+     - Failing classes set by measurement
+     - None
+     - Classes from release 1.2's layouts and a rebuild at 11.111 ns
+     - Run record r18, make path-classes on runs r20 and f08
+   * - 53
+     - Crossing bound of one clk period
+     - None
+     - set_max_delay 11.111 ns in both modes
+     - Sign-off timing of srch_90 and srch_final_90, timing.max_delay_ns
 
 Findings 15 to 19 came from the second review, and findings 20 to 26 from the
 review of the final revision's specification (plan section 12), which a
@@ -218,6 +303,14 @@ mismatches in every run) and a monitor of each macro's clk0 and registered
 select. It ran no sign-off, equivalence check or ATPG. Each covering run is listed in
 the testbench and in the run records, and a row stays open until its run
 passes.
+
+Findings 37 to 48 came from the review of the 90 MHz grade's plan (plan
+section 14) against ordinary operation, limits, errors and mode changes,
+and the budgets, by a reviewer who had no part in it. It ran unit benches
+of both stream links, the locked cases at 13.333 ns on the RTL of releases
+1.0, 1.1 and 1.2 and of the grade, and read the routed base's timing. It ran
+no sign-off. Rows 49 to 53 are the points that shaped the grade, each with
+the check that settles it.
 
 2 Status
 ========

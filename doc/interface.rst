@@ -17,10 +17,10 @@ leaves a flop. The ports are listed below by edge.
 ============== ===== ===== ========= ====== ==========================================
 Port           Dir   Width Clock     Edge   Function
 ============== ===== ===== ========= ====== ==========================================
-clk            in    1               south  Core clock, 75 MHz
+clk            in    1               south  Core clock, 90 MHz
 rst_n          in    1     async     south  Core reset, active low
-scan_en        in    1     clk       south  Scan shift enable
-test_mode      in    1     static    south  Bypasses the reset synchronizers, opens every clock gate
+scan_en        in    1     clk       south  Scan shift enable, opens every clock gate
+test_mode      in    1     static    south  Bypasses the reset synchronizers
 scan_in        in    8     clk       south  Scan chain inputs (bit 0 on smp_clk)
 scan_out       out   8     clk       south  Scan chain outputs, low in functional RTL
 smp_clk        in    1               west   Sample clock, 7.68 MHz
@@ -492,8 +492,7 @@ responses, then PROFILE reports, each at a packet boundary.
 The source of the next report is chosen once the last word of the report
 before it has entered the output slice, where it can still wait behind one
 more word (section 1.4). The priority therefore applies among the sources that
-are ready at that point, and the order between reports of different sources
-is free. The words of a report and the reports of one source keep their
+are ready at that point. The words of a report and the reports of one source keep their
 order.
 
 7 Throughput

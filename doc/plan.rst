@@ -13,7 +13,7 @@ Bussum-SRCH specification
 Bussum-SRCH (``srch``) is the WCDMA cell-search and path-search engine of a
 drive-test scanner receiver. It takes 4-bit I/Q samples at two samples per chip
 on the front end's 7.68 MHz clock and runs the three-step cell search on a
-75 MHz core clock: slot timing from the primary synchronization code (PSC), code
+75 MHz core clock (90 MHz in the grade of section 14): slot timing from the primary synchronization code (PSC), code
 group and frame timing from the secondary synchronization codes (SSC), then
 verification of the group's eight primary scrambling codes and a path search of
 each verified cell over a 128-position delay window. Configuration and reports
@@ -357,11 +357,13 @@ in the energy unit's registers during the path search.
 5 Clocks, resets and modes
 ==========================
 
-The clocks are clk (75 MHz, 13.333 ns) and smp_clk (7.68 MHz, 130.208 ns),
+The clocks are clk (75 MHz, 13.333 ns, or 90 MHz, 11.111 ns, in the grade of
+section 14) and smp_clk (7.68 MHz, 130.208 ns),
 asynchronous to each other. The only crossings are the sample FIFO (Gray
 pointers and the data words that they qualify), the two reset crossings into
 the FIFO and the restart synchronizer. The SDC bounds each by set_max_delay of
-13.333 ns with set_false_path -hold, and the sign-off configuration lists them.
+one clk period (13.333 ns, 11.111 ns in the grade) with set_false_path
+-hold, and the sign-off configuration lists them.
 
 The interface specification gives each reset's effect and minimum length. The
 sample FIFO's read pointer and its synchronizer are cleared asynchronously by
@@ -377,7 +379,7 @@ The modes are timed at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with
 ====== ======= ========= ========== ==========
 Mode   scan_en test_mode clk        smp_clk
 ====== ======= ========= ========== ==========
-func   0       0         13.333 ns  130.208 ns
+func   0       0         11.111 ns  130.208 ns
 shift  1       1         50 ns      50 ns
 ====== ======= ========= ========== ==========
 
@@ -388,8 +390,9 @@ Every flop is a scan flop. Eight chains are stitched by location after the
 first global placement: chain 0 holds the smp_clk flops and chains 1 to 7 the
 clk flops, balanced, so that no chain crosses a clock domain. No chain ends on
 a synchronizer's first stage. Clock gates are sky130_fd_sc_hd__sdlclkp cells,
-one per unit enable, with the test enable on test_mode, so that every gate is
-open in shift and in capture and each flop takes every test clock. In the
+one per unit enable. Their test enable is scan_en (test_mode up to release
+1.2), so that every gate is open in shift and follows its functional enable
+in capture (section 14.6). In the
 RTL, scan_in is unread and scan_out is tied low, so that both revisions have
 the same pins.
 
@@ -493,6 +496,7 @@ libraries' own aim of 163 ps the builder made 2,745 buffers in up to 15 levels,
 and the routed insertion reached 3.26 ns (run r08). At 180 ps it made 1,570
 buffers in 10 to 13 levels. Sign-off caps the clock-pin slew at 150 ps at the
 typical corner, where slews are about 1.6 times shorter than at the slow one.
+The 90 MHz grade aims at 150 ps (section 14.3).
 The table below gives the insertion delay of the routed trees with extracted
 wires (runs r11 and f01). The base's tree varied between layouts. After the
 scheduler change its first layout reached 3.171 ns with 2,055 buffers in up
@@ -956,13 +960,14 @@ correlator, energy unit, PSC accumulator, code generators and report sender,
 about 7.4 mW) are left as they are, because the goals are met without them
 and each gate adds a branch for the tree to balance.
 
-Every clock gate, old and new, takes test_mode as its test enable (section
-6), so the gates are open in shift and in capture, and the chains and their
+In release 1.1 and 1.2 every clock gate, old and new, takes test_mode as its
+test enable, so the gates are open in shift and in capture, and the chains and their
 order are those of the stitching by location. In capture, the logic that
 feeds only a gate's enable is therefore not observed by scan, and a fault
 there passes a scan test (for example the read_pending of a read register,
 or the decode of a report FIFO entry). Capture with test_mode high and
-scan_en low is a test mode only and does not run the function.
+scan_en low is a test mode only and does not run the function. The 90 MHz
+grade moves the test enable to scan_en (section 14.6).
 
 13.4 SRAM clocks
 ----------------
@@ -1014,3 +1019,163 @@ of 2,135 cells, fell by 1.9 mW.
 With port 1's clock tied high, the layouts were built again (runs r15 and
 f05, run record r15). The base then drew 71.15 mW, with 15.18 mW in the
 tree, and the final revision 73.50 mW, with 15.77 mW in the tree.
+
+14 90 MHz grade
+===============
+
+The 90 MHz grade runs the core clock at 11.111 ns, with every other clock,
+budget and limit of the specification as before, in release 1.2's outline
+and with its 101 pins. Both revisions are built again from synthesis. The
+75 MHz grade stays release 1.2. The targets that change are listed below.
+
+=============================== ======================= =======================
+Item                            75 MHz (release 1.2)    90 MHz grade
+=============================== ======================= =======================
+clk period at ss_100C_1v60      13.333 ns               11.111 ns
+Crossing bound (set_max_delay)  13.333 ns               11.111 ns
+Half period (SRAM read path)    6.667 ns                5.556 ns
+Power goal, base                80.0 mW                 90.6 mW
+Power goal, final revision      82.0 mW                 93.0 mW
+Cell ceiling, base and final    72,000 and 78,000       72,000 and 78,000
+Testbench cases                 NAME                    NAME_90
+=============================== ======================= =======================
+
+The port budgets stay as they are: 5.3 ns in and out on the stream links,
+55 ns on the sample interface against the smp_clk pin, and 10 ns on the scan
+ports in shift. Insertion stays at most 3.5 ns at every flop and SRAM clock
+pin, and clock-pin slew at most 150 ps at the typical corner.
+
+14.1 Failing classes and their fixes
+------------------------------------
+
+Release 1.2's layouts timed at 11.111 ns fail 612 endpoints in the base and
+448 in the final revision, in twelve classes by start and end unit, and one
+class in shift mode (run record r18, section 2). Release 1.2's RTL
+synthesized and laid out at 11.111 ns with the flow otherwise unchanged
+leaves three classes under +0.6 ns in the routed base (run record r18,
+section 3). The table below gives each class, its cause and its fix.
+
+======================================== =================== ======================================== ========================================= ===========
+Class                                    Worst, r18          Cause                                    Fix                                       Cycles
+======================================== =================== ======================================== ========================================= ===========
+s_axis_* to u_cfg_rx                     -1.601 ns           packet tracking decodes the port word    pin registers and a three-word buffer;    +1 (config)
+                                                             ahead of s_axis_tready                   packets decoded a word behind the pins
+m_axis_tready to u_rpt_tx                -1.546 ns           tready selects the FIFO pop and the word two-entry output slice; tready loads only 0
+                                                             mux into m_axis_tdata                    the slice
+rst_n to the sample side (shift)         -0.888 ns           the test bypass sends rst_n 2.6 mm to    in test mode each FIFO side takes the     0
+                                                             every smp_clk register                   reset pin of its own clock
+Squarers (u_psc_mf, u_ssc_corr)          -1.417, -1.442 ns   netlist built for 13.333 ns              synthesis and repair at 11.111 ns         0
+Despreaders, u_metrics, u_sched,         -0.291 to -1.250 ns netlist built for 13.333 ns              synthesis and repair at 11.111 ns         0
+u_energy, u_psc_acc, u_cfg_rx to u_sched
+======================================== =================== ======================================== ========================================= ===========
+
+The internal classes are 14 to 23 levels of logic with under 0.12 ns of wire
+on each worst path, which synthesis at 11.111 ns maps with faster cells and
+repair upsizes further. The squarers were kept as one-cycle multipliers,
+because the rebuilt netlist meets them with over 0.6 ns, and a pipeline
+stage would move every energy in the PSC and SSC accumulators by a cycle for
+no measured gain. The fan-outs at DESP_PER_GEN = 4 (a buffer word to 32
+despreaders, a code generator to its four) were not on any failing path of
+the rebuilt base, and stay as they are. The decoder's compare-and-update
+stays one cycle. Its paths (u_ssc_corr internal) meet with the rest of the
+SSC correlator after synthesis at 11.111 ns.
+
+The crossings keep the bound of one clk period. In functional mode rst_n
+still reaches the write side's reset synchronizer across the die, which the
+flow's repair buffers. In the grade's routed base that path keeps +1.36 ns,
+smp_rst_n to the read side's synchronizer +2.14 ns, the restart
+synchronizer +1.46 ns and the FIFO words +7.44 ns at ss (run r20).
+
+The configuration link takes each word into pin registers, which nothing
+but their load enable reads, and from there into a three-word buffer whose
+head the parser reads. The packet tracker decodes the pin registers, a word
+behind the port, so s_axis_tready also falls for one cycle after a header
+could have been accepted while a resource is taken. The last word's action
+comes two cycles after its acceptance in place of one, and a WRITE takes
+effect after four (interface section 1.4). The report link keeps its output
+registers and adds a skid register, so a word leaves the FIFO whenever the
+skid register is empty and m_axis_tready loads only the two. Its latency
+does not change.
+
+14.2 Throughput
+---------------
+
+Throughput counts clk cycles, so the grade keeps the 75 MHz figures unless a
+path adds a cycle. The stream links add none to a dwell or a decode. The
+table below gives the bench's figures of the locked workload case, the one
+case whose run prints them, at 11.111 ns on the grade's RTL.
+
+=============================== =========== ===================== ======
+Figure                          Goal        90 MHz grade          Status
+=============================== =========== ===================== ======
+Group hypothesis cycles         2,300       1,615                 met
+Path search cycles x DPG / 8    4,500       6,565 x 4 / 8 = 3,283 met
+Next code after a dwell         8 cycles    next_load_within_8    met
+Decoder compare-and-update      1 cycle     unchanged RTL         met
+=============================== =========== ===================== ======
+
+The eight-cycle load rests on the scheduler's assertion next_load_within_8,
+which holds in every run. The testbench's own load-gap check on the
+workload case's dwell pairs bounds whole passes, not the eight cycles.
+
+14.3 Floorplan and clock tree
+-----------------------------
+
+The outline, macro places and pins of section 7 stay as they are. The
+placement changes in two ways (run record r19). Each unit starts in its
+region of the section 7 table, and the glue between units at the least wire
+length to them, and placement is driven by wire length and routes, not by
+timing. With timing-driven placement from the middle of the core, the
+netlist with the clock gates' enable on scan_en put the matched filter in
+the east column and the scheduler in a column channel, and global routing
+overflowed on 4.8% of the die.
+
+The tree is built as in section 8, with its leaf clusters bounded at 30
+sinks and 120 um, from the sink density of each region (flow/config.mk,
+make sink-density). The insertion target is 3.2 ns at ss for both
+revisions, 0.3 ns under the 3.5 ns limit, since the final revision's tree
+reached 3.137 ns in release 1.1.
+
+14.4 SRAM read path
+-------------------
+
+The macro's data leave after the falling edge of clk0 and are taken by the
+read register on the next rising edge, so the read path has half a period,
+5.556 ns at 90 MHz with clk at a 50% duty cycle, which the clock source must
+hold. The SRAM's view gives dout0 an arc from the falling edge
+of clk0, so the timer takes the path over that half period. The view is
+typical only, and the constraints derate it by 10% late on top of the 5%
+of the cells. In the grade's routed base the worst read path, PRF1 into
+u_ram_prf1.rdata[4], keeps +3.20 ns at ss (run r20, make
+path-classes, file srch_func_sram.txt).
+
+14.5 Power estimate
+-------------------
+
+The workload runs the same cycles at 11.111 ns, so every part that toggles
+with clk draws 1.2 times its release 1.2 power, and the 27.0 mW added for
+the nine SRAMs stays. The estimate below starts from release 1.2's figures
+(runs r17 and f07) and leaves out the cells that repair adds at the faster
+clock.
+
+=============================== ============ ============
+Item                            Base         Final
+=============================== ============ ============
+Release 1.2, whole workload     70.93 mW     73.93 mW
+Added SRAM power, held          27.00 mW     27.00 mW
+Rest, scaled by 1.2             52.72 mW     56.32 mW
+Estimate at 90 MHz              79.72 mW     83.32 mW
+Goal                            90.6 mW      93.0 mW
+=============================== ============ ============
+
+The margin of about 10 mW covers the repair's added cells and a tree of up
+to about 1.6 times release 1.2's power.
+
+14.6 Scan and clock gates
+-------------------------
+
+Every clock gate's test enable is scan_en (design review finding 30). Shift
+opens every gate, and capture, with scan_en low and test_mode high, runs the
+functional enables, so a stuck enable shows at scan_out. test_mode keeps the
+reset bypasses of section 5. In test mode each side of the sample FIFO takes
+the reset pin of its own clock, rst_n on clk and smp_rst_n on smp_clk.

@@ -85,7 +85,7 @@ Base, detailed route (extraction) +0.26 ns   +0.03 ns
 Final revision, global route      +0.63 ns   +0.37 ns
 ================================= ========== ======== ==================
 
-Only two classes keep less than 0.6 ns of slack in the routed base, listed
+Only three classes keep less than 0.6 ns of slack in the routed base, listed
 below. Every other internal class of section 2, the squarers included, meets
 the grade with more than 0.6 ns once synthesis and repair aim at 11.111 ns.
 
