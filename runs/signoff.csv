@@ -16,6 +16,23 @@ srch,setup_slack_ns,0.621067
 srch,synth_cells,47893
 srch,timed_endpoints,86138
 srch,wire_length_um,3.02519e+06
+srch_90,bench_desp_per_gen,4
+srch_90,bench_group_cycles,1615
+srch_90,bench_path_cycles,6565
+srch_90,cell_area_um2,853696
+srch_90,core_area_um2,4.53158e+06
+srch_90,die_area_um2,4.55866e+06
+srch_90,excepted_endpoints,88
+srch_90,exceptions,12
+srch_90,hold_slack_ns,0.122536
+srch_90,max_delays_ns,11.111
+srch_90,path_cycles_at_8,3282.5
+srch_90,period_ns,11.111
+srch_90,power_mw,80.6975
+srch_90,setup_slack_ns,0.598312
+srch_90,synth_cells,49267
+srch_90,timed_endpoints,86804
+srch_90,wire_length_um,2.74268e+06
 srch_final,bench_antenna2_false_flags,0
 srch_final,bench_antenna2_missed_flags,0
 srch_final,bench_antenna2_offset_max_db,10.26
