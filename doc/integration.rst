@@ -13,7 +13,8 @@ Bussum-SRCH integration notes
 srch is the WCDMA cell-search and path-search engine of the scanner receiver,
 built as one flat hard block in sky130hd with nine 512x32 SRAM macros. Its die
 is 2,707.56 x 1,683.68 um and its core 2,700.2 x 1,678.24 um. It runs on the
-core clock clk (75 MHz) and the front end's sample clock smp_clk (7.68 MHz, at
+core clock clk (90 MHz in the grade that main builds, 75 MHz in release 1.2)
+and the front end's sample clock smp_clk (7.68 MHz, at
 most 9 MHz), which are asynchronous. Configuration and reports travel as
 packets on two 32-bit AXI4-Stream links.
 
@@ -172,7 +173,8 @@ are met2 shapes 0.14 um wide and 0.49 um deep, and west and east pins are met3
 shapes 0.3 um wide and 0.8 um deep.
 
 The table below lists every signal pin of both revisions from the final DEFs
-of runs r16 and f06 (release 1.2), whose pins are those of runs r11 and f01. The position is the pin's centre along its edge, in um
+of runs r16 and f06 (release 1.2), whose pins are those of runs r11 and f01
+and of the 90 MHz grade's runs r20 and f08 (make pin-check). The position is the pin's centre along its edge, in um
 from the die's lower left corner (x on the south edge, y on the west and east
 edges), and the width is its extent along the edge. The table is generated
 into doc/pins.rst by scripts/pin_table.py, whose command stands at the head of
@@ -201,7 +203,7 @@ period. The front end may stop smp_clk.
 ========= ===== ======================= ============ ==================================
 Clock     Edge  Functional mode         Shift mode   Sinks, base (r11) / final (f01)
 ========= ===== ======================= ============ ==================================
-clk       south 13.333 ns (75 MHz)      50 ns        18,137 / 19,854 flops and
+clk       south 11.111 ns (90 MHz)      50 ns        18,137 / 19,854 flops and
                                                      9 SRAM clk0 pins
 smp_clk   west  130.208 ns (7.68 MHz),  50 ns        100 flops
                 at most 9 MHz
@@ -308,8 +310,12 @@ Every flop is a scan flop on one of eight chains, and chain n runs from
 scan_in[n] to scan_out[n]. Chain 0 holds the smp_clk flops and chains 1 to 7
 the clk flops, so no chain crosses a clock domain. The shift mode holds
 scan_en and test_mode high, and capture holds test_mode high with scan_en
-low. test_mode is the test enable of every clock gate, so the gates are open
-in shift and capture, and it lets the tester drive both resets at their pins.
+low. scan_en is the test enable of every clock gate, so the gates are open
+in shift and follow their functional enables in capture (test_mode, up to
+release 1.2). test_mode lets the tester drive the resets at their pins, each
+side of the sample FIFO from the pin of its own clock. Patterns must load
+each SRAM wrapper's deselect_pending high, and scan_en must settle for a
+shift period before the capture edge.
 Both clocks shift at 50 ns (20 MHz).
 
 The chains are stitched by placement in each layout, so their order and

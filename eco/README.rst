@@ -77,6 +77,6 @@ antenna-2 figures from diversity_90.
 
 The final revision is built and checked by the same targets as the base,
 with ``REVISION=final`` (``make final REVISION=final``). Its sign-off
-configuration is signoff/srch_final.toml, and ``make signoff-final`` runs
+configuration is signoff/srch_final_90.toml, and ``make signoff-final`` runs
 the final revision's part of ``make signoff`` on a base that is already
 built.

@@ -569,7 +569,7 @@ check-ties: $(GRT_DIR)/srch.def
 	@grep -E "^CHECK" $(GRT_DIR)/ties.log
 
 # early sign-off of constraints and taps on the placed DEF
-EARLY_CONFIG = signoff/$(if $(filter final,$(REVISION)),srch_final.toml,srch.toml)
+EARLY_CONFIG = signoff/$(if $(filter final,$(REVISION)),srch_final_90.toml,srch_90.toml)
 
 .PHONY: early
 early: $(LAYOUT_DIR)/srch.def

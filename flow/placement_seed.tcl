@@ -3,11 +3,11 @@
 # ============================================================================
 
 # Global placement starts from places in each unit's floorplan region (plan
-# section 7), and the glue between units from the least wire length to
-# them, not from the middle of the core. From the middle, the clock gates'
-# test enable on scan_en moved the matched filter to the east column and the
-# scheduler into a column channel, and global routing overflowed (run record
-# r19). The draw is seeded, so the start repeats.
+# section 7), and the glue between units from the least wire length to them,
+# so that the start follows the plan and repeats. On its own this did not
+# keep timing-driven placement from taking the matched filter to the east
+# column, and with placement driven by wire length it changed the wire by
+# 0.3% (run record r19). The draw is seeded.
 
 set ::block [ord::get_db_block]
 expr {srand(1)}
