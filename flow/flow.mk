@@ -194,8 +194,27 @@ $(CTS_DB): $(HASHES)/cts.sha $(PLACE_DB)
 $(GRT_DB): $(HASHES)/grt.sha $(CTS_DB)
 	$(FLOW_MAKE) do-5_1_grt
 
+# Slew over its limit on the extracted route is repaired on the routed
+# database itself (flow/slew_eco.tcl), which it leaves as it is when there is
+# none.
+ECO_DIR = $(FLOW_BUILD)/eco
+define slew_eco
+	mkdir -p $(ECO_DIR)
+	ECO_IN=$(ROUTE_DB) ECO_OUT=$(ROUTE_DB) ECO_SDC=$(FUNC_SDC) ECO_REPORT=$(ECO_DIR)/slew \
+	ECO_LIBS='$(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)' \
+	ECO_RCX=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	  $(LAYOUT_RUN) $(FLOW_DIR)/slew_eco.tcl > $(ECO_DIR)/slew.log 2>&1 || { tail -20 $(ECO_DIR)/slew.log; exit 1; }
+	@grep "^SLEW ECO" $(ECO_DIR)/slew.log
+endef
+
 $(ROUTE_DB): $(GRT_DB)
 	$(FLOW_MAKE) do-5_2_route
+	$(slew_eco)
+
+# the same repair on a routed database that exists already
+.PHONY: slew-eco
+slew-eco:
+	$(slew_eco)
 
 # ----------------------------------------------------------------------------
 # Start of the final revision
