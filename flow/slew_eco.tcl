@@ -24,6 +24,11 @@ proc extract {name} {
 extract before
 read_sdc $::env(ECO_SDC)
 
+# The sign-off's extraction read 15% more slew than this one on the worst
+# pin of the final revision (0.783 against 0.68 ns), so the stage holds every
+# pin to the limit less a fifth.
+set_max_transition $::env(ECO_SLEW_NS) [current_design]
+
 # ----------------------------------------------------------------------------
 # Violations
 # ----------------------------------------------------------------------------
