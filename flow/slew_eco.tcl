@@ -3,7 +3,7 @@
 # ============================================================================
 
 # The last repair runs on global-route wires, so a driver can exceed the slew
-# limit once the wires are extracted (a one-cell o22ai_1 into an inv_12 of
+# limit once the wires are extracted (an o22ai_1 driving an inv_12 in
 # the final revision, 0.985 ns at ss against 0.75 ns, run record r20). Each
 # such driver is sized up in its own family, the other cells stay where they
 # are, and only its nets are routed again. A layout with no violation is left

@@ -29,3 +29,7 @@ r16_metal_eco,base,2026-12-25,final (metal change of r14; sign-off with --record
 f06_metal_eco,final,2026-12-25,final (metal change of f04; sign-off with --record),0.55,0.00,0.07,0,0,936865,87578,ef4e68b
 r17_release_1_2,base,2026-12-25,final (release sign-off),0.62,0.00,0.11,0,0,874510,82838,b43df03
 f07_release_1_2,final,2026-12-25,final (release sign-off),0.55,0.00,0.07,0,0,936865,87578,b43df03
+r18_grade_classes,base,2026-12-25,release 1.2 layout timed at 11.111 ns (no sign-off),-1.60,-270.93,0.50,n/a,n/a,874510,82838,7c36da4
+r18_grade_classes,final,2026-12-25,release 1.2 layout timed at 11.111 ns (no sign-off),-1.68,-246.33,0.47,n/a,n/a,936865,87578,7c36da4
+r20_grade_90,base,2026-12-26,final (90 MHz grade; sign-off with --record),0.60,0.00,0.12,0,0,884244,84096,3101b73
+f08_grade_90,final,2026-12-26,final (90 MHz grade; sign-off with --record),0.75,0.00,0.07,0,0,961671,90312,87459f5

@@ -54,3 +54,24 @@ srch_final,setup_slack_ns,0.545128
 srch_final,synth_cells,51735
 srch_final,timed_endpoints,93242
 srch_final,wire_length_um,2.91411e+06
+srch_final_90,bench_antenna2_false_flags,0
+srch_final_90,bench_antenna2_missed_flags,0
+srch_final_90,bench_antenna2_offset_max_db,10.4
+srch_final_90,bench_antenna2_offset_min_db,9.3
+srch_final_90,bench_desp_per_gen,4
+srch_final_90,bench_group_cycles,1615
+srch_final_90,bench_path_cycles,6566
+srch_final_90,cell_area_um2,931142
+srch_final_90,core_area_um2,4.53158e+06
+srch_final_90,die_area_um2,4.55866e+06
+srch_final_90,excepted_endpoints,88
+srch_final_90,exceptions,12
+srch_final_90,hold_slack_ns,0.070397
+srch_final_90,max_delays_ns,11.111
+srch_final_90,path_cycles_at_8,3283
+srch_final_90,period_ns,11.111
+srch_final_90,power_mw,84.1881
+srch_final_90,setup_slack_ns,0.748969
+srch_final_90,synth_cells,54174
+srch_final_90,timed_endpoints,93908
+srch_final_90,wire_length_um,3.00401e+06
