@@ -57,6 +57,13 @@ falls behind, so the FIFO cannot fill in operation. A sample that meets a full
 FIFO is dropped and sets the sticky flag OVERFLOW in the STATUS register when
 the next sample reaches the core.
 
+A sample enters the FIFO on the smp_clk edge after the one that carries it,
+so the last sample before smp_clk stops waits until the clock runs again. It
+counts in the time base (TIME and a capture's start) one smp_clk period plus
+at most seven clk cycles after the edge that carries it: two synchronizer
+stages and four stage registers, and one cycle more when the synchronizer
+misses an edge.
+
 1.2 Reset
 ---------
 
@@ -117,7 +124,8 @@ buffer and sends its report.
 
 When both resets are asserted together and smp_rst_n stays low for more than
 three clk cycles after rst_n is released, the core sees a sample restart as
-well and sends a STATUS report.
+well and sends a STATUS report. If smp_rst_n is released three or fewer clk
+cycles after rst_n, the STATUS report may or may not be sent.
 
 1.4 Stream link timing
 ----------------------
@@ -148,7 +156,8 @@ m_axis_tready high on a held word           The next word on m_axis, if one is r
 
 While m_axis_tready is low, the slice takes one word more from its source
 into the skid register, and m_axis_tdata and m_axis_tlast stay unchanged until
-the held word is accepted.
+the held word is accepted. The words of a report can be separated by idle
+cycles, since a PROFILE report reads its words from the profile RAM.
 
 2 Time base and timing conventions
 ==================================
@@ -189,7 +198,9 @@ Opcode  Name       Length  Payload and action
                            A REG_DATA report returns N registers.
 0x10    SEARCH     0       Starts an automatic search round (section 5).
 0x11    ABORT      0       Stops the search round, drops a pending capture and flushes
-                           the job queue. The dwell in progress completes.
+                           the job queue. The dwell in progress completes. It is the one
+                           whose first code has been loaded. A dispatched dwell that has
+                           not loaded its first code is flushed.
 0x12    CAPTURE    1       Bits 16:0 start time hc. The buffer captures 4,096 samples
                            starting with the next sample whose time base equals it.
 0x20    VERIFY     1       Bits 22:17 code group, bits 16:0 frame timing T.
@@ -212,10 +223,12 @@ Code  Condition
 ===== =========================================================================
 1     Unknown opcode
 2     Length field differs from the length that the table gives for the opcode
+      (for WRITE, a length under 2)
 3     tlast arrives before the stated length (packet too short)
 4     tlast is absent on the last stated word (packet too long)
 5     A field is out of range: a timing of 76,800 or more, a READ count of 0 or
-      over 16, a WRITE of more than 16 registers, or a register address past 0x0F
+      over 16, a WRITE length of 18 or more, or a register address past 0x0F,
+      the last one of a READ or WRITE range included
 6     SEARCH while a search round is running
 ===== =========================================================================
 
@@ -319,7 +332,10 @@ SEARCH packet's tag.
 3. The buffer capture starts at the first slot boundary of the last frame of
    step 2 and sends a CAPTURE report. If the bank is busy or the job queue is
    not empty at that moment, the capture waits for both to clear and starts at
-   the next slot boundary.
+   the next slot boundary. A host capture that is pending or running then
+   also makes it wait, so the round's capture starts at a later slot
+   boundary, and a host capture whose hc passes while the round's capture
+   runs starts a frame later.
 4. The eight hypotheses are queued as verification dwells in order of
    decreasing metric (equal metrics in candidate order). Each verified cell is
    then queued for a path search, with window start T - ps_pre and the profile
@@ -369,7 +385,8 @@ Type   Name       Length  Sent for
 -----------------
 
 The ERROR payload holds the error code in bits 7:0 and the opcode in bits
-15:8. The STATUS payload is the STATUS register. The CAPTURE payload is the
+15:8. The STATUS payload is the STATUS register when the report is formed,
+so a RESTART clear made before then shows in it. The CAPTURE payload is the
 capture start hc (word 1, bits 16:0) and the sample power P, the sum of
 I^2 + Q^2 over the 4,096 captured samples (word 2, bits 19:0). The DONE payload
 holds the number of verified cells in bits 3:0.
@@ -473,7 +490,8 @@ of sections 1.3 and 6.6 apply to the longer report unchanged.
 Word 1 holds the slot in bits 3:0. Words 2 to 65 hold the profile, two
 positions per word, position 2 w in bits 15:0 and position 2 w + 1 in bits
 31:16 of word w + 2. A slot that no path search has written returns undefined
-values.
+values. A PROFILE of a slot that a path search is writing returns each
+position from either the old or the new profile.
 
 6.6 Report order and flow control
 ---------------------------------
