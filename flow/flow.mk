@@ -545,7 +545,8 @@ sink-density: $(GRT_DIR)/srch.def
 
 # Latest clock arrival at every flop and SRAM clk0 pin, at each corner and
 # mode, against the specification's cap: on the tree with placement wires,
-# or with INSERTION_STAGE=route on the routed and extracted layout.
+# or with INSERTION_STAGE=route on the routed layout, extracted with the
+# kit's rules of each corner as for sign-off (max RC at ss).
 # $(1) limit, $(2) name of the reports
 INSERTION_LIMIT   ?= 3.5
 INSERTION_CORNERS  = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -559,7 +560,7 @@ define clock_insertion
 	  name=$(2)_$${corner}_$$(basename $$sdc .sdc); \
 	  LAYOUT_IN=$(INSERTION_DB) LAYOUT_SDC=$$sdc LAYOUT_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
 	  LAYOUT_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl LAYOUT_PARASITICS=$(INSERTION_WIRES) \
-	  LAYOUT_RCX=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	  LAYOUT_RCX=$(HANDOFF_RULES).$$(echo $(HANDOFF_RC) | tr ' ' '\n' | sed -n "s/^$$corner://p").calibre \
 	  INSERTION_CORNER=$$corner INSERTION_LIMIT=$(1) INSERTION_REPORT=$(INSERTION_DIR)/$$name.txt \
 	    $(LAYOUT_RUN) $(SRCH_ROOT)/scripts/clock_insertion.tcl > $(INSERTION_DIR)/$$name.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL)" $(INSERTION_DIR)/$$name.log || { tail -5 $(INSERTION_DIR)/$$name.log; status=1; }; \

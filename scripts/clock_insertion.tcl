@@ -64,6 +64,11 @@ foreach pin $sinks {
 # ----------------------------------------------------------------------------
 
 set report [open $::env(INSERTION_REPORT) w]
+if {$::env(LAYOUT_PARASITICS) eq "extraction"} {
+  puts $report "wires extracted with [file tail $::env(LAYOUT_RCX)]"
+} else {
+  puts $report "wires estimated from placement"
+}
 set failures 0
 set sram_count 0
 dict for {clock entries} $by_clock {
