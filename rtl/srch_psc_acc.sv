@@ -26,17 +26,11 @@ module srch_psc_acc (
   output logic [127:0] cand_val
 );
 
-  // Cycles from smp_stb to mf_stb in srch_psc_mf. Energies already in the
-  // filter when step1_start arrives belong to samples before it and are
-  // skipped.
-  localparam int MF_LATENCY = 9;
-
   localparam logic [11:0] LAST_POS  = 12'd2559;
   localparam logic [11:0] PICK_END  = 12'd2564;
 
   typedef enum logic [2:0] {
     IDLE,
-    ARM,
     WAIT_SLOT,
     ACCUMULATE,
     PICK,
@@ -55,7 +49,6 @@ module srch_psc_acc (
   logic [3:0]  last_slot;
   logic [3:0]  shift;
   logic [5:0]  excl;
-  logic [3:0]  arm_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -458,10 +451,12 @@ module srch_psc_acc (
   // Sequence
   // ==========================================================================
 
+  // step1_start follows the smp_stb of step 1's first sample by one cycle.
+  // That sample leaves the filter after every sample before it, so no energy
+  // still in the filter can start the slot early.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= IDLE;
-      arm_count  <= 4'd0;
       sort_round <= 4'd0;
       step1_done <= 1'b0;
     end else begin
@@ -469,16 +464,9 @@ module srch_psc_acc (
       if (stop) begin
         state <= IDLE;
       end else if (step1_start) begin
-        state     <= ARM;
-        arm_count <= 4'(MF_LATENCY);
+        state <= WAIT_SLOT;
       end else begin
         case (state)
-          ARM: begin
-            arm_count <= arm_count - 4'd1;
-            if (arm_count == 4'd1) begin
-              state <= WAIT_SLOT;
-            end
-          end
           WAIT_SLOT: begin
             if (take) begin
               state <= ACCUMULATE;

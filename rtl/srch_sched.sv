@@ -181,6 +181,13 @@ module srch_sched #(
     return (hc[9:0] == 10'h3FF) && ((upper % 7'd5) == 7'd4);
   endfunction
 
+  // first sample of a step 1 slot (hc mod 5,120 = 510)
+  function automatic logic slot_origin(input logic [16:0] hc);
+    logic [6:0] upper;
+    upper = hc[16:10];
+    return (hc[9:0] == 10'd510) && ((upper % 7'd5) == 7'd0);
+  endfunction
+
   // frame timing T = 5,120 s + 2 j
   function automatic logic [16:0] frame_timing(input logic [3:0] shift, input logic [11:0] position);
     logic [6:0] upper;
@@ -303,6 +310,7 @@ module srch_sched #(
   localparam logic [3:0] R_QUEUE  = 4'd5;
   localparam logic [3:0] R_JOBS   = 4'd6;
   localparam logic [3:0] R_DONE   = 4'd7;
+  localparam logic [3:0] R_ORIGIN = 4'd8;
 
   logic [2:0]  shadow_state;
   logic        dwell_active;
@@ -535,12 +543,19 @@ module srch_sched #(
             // because the step units still hold their fields.
             if (search_req & ~cmd_abort & ~smp_restart & ~owed_step1 & ~owed_step2 & ~owed_done) begin
               search_req     <= 1'b0;
-              step1_start    <= 1'b1;
               round_jobs     <= '0;
               round_results  <= '0;
               round_reports  <= '0;
               round_verified <= '0;
-              round_state    <= R_STEP1;
+              round_state    <= R_ORIGIN;
+            end
+          end
+
+          // Step 1 starts, and latches its settings, with its first sample.
+          R_ORIGIN: begin
+            if (smp_stb & slot_origin(smp_hc)) begin
+              step1_start <= 1'b1;
+              round_state <= R_STEP1;
             end
           end
 

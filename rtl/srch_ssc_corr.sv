@@ -56,13 +56,19 @@ module srch_ssc_corr (
   logic [3:0] shift;
   logic [6:0] last_slot;
   logic [6:0] frame_lead_slot;
+  logic       one_frame;
+  logic       settings_take;
+
+  // Taken with the first sample of step 2. The one-frame capture is decided
+  // on the sample before, from the register value of that cycle.
+  assign one_frame = (ssc_frames[3:1] == 3'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frames <= 4'd1;
       shift  <= 4'd0;
-    end else if (step2_start) begin
-      if (ssc_frames == 4'd0) begin
+    end else if (settings_take) begin
+      if (one_frame) begin
         frames <= 4'd1;
       end else if (ssc_frames > 4'd8) begin
         frames <= 4'd8;
@@ -137,6 +143,7 @@ module srch_ssc_corr (
   logic       engine_idle;
 
   assign sample_in_step = smp1_valid & ((state == RUN) | ((state == WAIT_SLOT) & smp1_boundary));
+  assign settings_take  = smp1_valid & smp1_boundary & (state == WAIT_SLOT) & ~stop & ~step2_start;
 
   always_comb begin
     if (state == WAIT_SLOT) begin
@@ -172,7 +179,7 @@ module srch_ssc_corr (
       end else begin
         case (state)
           WAIT_SLOT: begin
-            if (smp1_valid & smp1_lead & (frames == 4'd1)) begin
+            if (smp1_valid & smp1_lead & one_frame) begin
               last_frame_next <= 1'b1;
             end
             if (smp1_valid & smp1_boundary) begin
