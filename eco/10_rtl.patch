@@ -923,7 +923,7 @@ index 4509cb3..fb14c7b 100644
    held_word_stable:    assert property (@(posedge clk) disable iff (!rst_n)
                                          !($past(m_axis_tvalid & ~m_axis_tready)
 diff --git a/rtl/srch_sched.sv b/rtl/srch_sched.sv
-index de0f044..ed57770 100644
+index f44bb5e..3c34af3 100644
 --- a/rtl/srch_sched.sv
 +++ b/rtl/srch_sched.sv
 @@ -33,6 +33,7 @@ module srch_sched #(
@@ -951,7 +951,7 @@ index de0f044..ed57770 100644
  
    output logic         srch_rpt_valid,
    output logic [31:0]  srch_rpt_data,
-@@ -943,6 +947,10 @@ module srch_sched #(
+@@ -989,6 +993,10 @@ module srch_sched #(
    // a reserved dwell that a flush removes gives its report space back
    assign credit_take = (shadow_state == P_CREDIT) & credit_avail & ~flush;
  
@@ -962,7 +962,7 @@ index de0f044..ed57770 100644
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        credit_release <= 1'b0;
-@@ -995,6 +1003,8 @@ module srch_sched #(
+@@ -1041,6 +1049,8 @@ module srch_sched #(
      job_ver_thr   <= ver_thr;
      job_prf_shift <= prf_shift;
      job_path_thr  <= path_thr;

@@ -280,9 +280,19 @@ module srch_sched #(
 
   logic        cfg_cap_req;
   logic [16:0] cfg_cap_before;
+  logic        cfg_cap_zero;
+  logic [16:0] cfg_cap_hc;
   logic [15:0] cfg_cap_tag;
+  logic        time_fresh;
+  logic        next_is_start;
   logic        round_cap_req;
   logic        cap_running;
+  logic        cap_began;
+  logic        cap_first;
+  logic        cap_missed;
+  logic        cap_stop;
+  logic        cap_complete;
+  logic        buffer_ready;
   logic        cap_is_round;
   logic [15:0] cap_run_tag;
   logic        cap_rpt_pending;
@@ -332,12 +342,30 @@ module srch_sched #(
   assign jobs_idle  = ((queue_count == 4'd0) | ~cap_valid) & (shadow_state == P_IDLE);
   assign capture_ok = bank_idle & jobs_idle & ~cap_running & ~cap_start & ~cap_rpt_pending & ~flush;
 
+  // The next sample has hc = B once sample B - 1 has arrived, or, for B = 0,
+  // while no sample has arrived since a reset of the time base. A host
+  // capture arms in any such cycle, so a CAPTURE whose action falls between
+  // samples B - 1 and B still starts at B.
+  assign next_is_start  = time_fresh ? (cfg_cap_zero & ~smp_stb) : (smp_hc == cfg_cap_before);
+
   assign round_cap_now  = last_frame_next & (round_state == R_STEP2) & ~round_cap_req & ~round_cap_sent
                         & ~(cap_running & cap_is_round) & ~(cap_rpt_pending & cap_rpt_round);
   assign round_cap_fire = capture_ok & ((round_cap_now & ~cfg_cap_req)
                         | (round_cap_req & smp_stb & slot_end(smp_hc)));
-  assign cfg_cap_fire   = capture_ok & ~round_cap_fire & cfg_cap_req & smp_stb & (smp_hc == cfg_cap_before);
+  assign cfg_cap_fire   = capture_ok & ~round_cap_fire & cfg_cap_req & next_is_start;
   assign cap_free       = ~cfg_cap_req & ~round_cap_req & ~cap_running & ~cap_start;
+
+  // A capture is pending until its first sample. The buffer skips a sample
+  // that arrives with cap_start, so an armed capture that meets sample B in
+  // that cycle is dropped and a host capture waits for B of the next frame.
+  // ABORT drops a pending capture and the round's own one, while a running
+  // host capture completes.
+  assign cap_first    = cap_running & ~cap_began & smp_stb;
+  assign cap_missed   = cap_start & smp_stb;
+  assign cap_stop     = (smp_restart & (cap_running | cap_start)) | cap_missed
+                      | (cmd_abort & (cap_start | (cap_running & (cap_is_round | ~(cap_began | smp_stb)))));
+  assign cap_complete = cap_done & cap_running & ~cap_stop;
+  assign buffer_ready = cap_valid & ~cap_running & ~cap_start;
 
   logic        cap_gclk;
   logic        rpt_done_capture;
@@ -359,9 +387,13 @@ module srch_sched #(
     if (!rst_n) begin
       cfg_cap_req     <= 1'b0;
       cfg_cap_before  <= '0;
+      cfg_cap_zero    <= 1'b0;
+      cfg_cap_hc      <= '0;
       cfg_cap_tag     <= '0;
+      time_fresh      <= 1'b1;
       round_cap_req   <= 1'b0;
       cap_running     <= 1'b0;
+      cap_began       <= 1'b0;
       cap_is_round    <= 1'b0;
       cap_run_tag     <= '0;
       cap_start       <= 1'b0;
@@ -373,7 +405,14 @@ module srch_sched #(
       round_cap_sent  <= 1'b0;
     end else begin
       cap_start <= cfg_cap_fire | round_cap_fire;
-      cap_abort <= flush & (cap_running | cap_start);
+      cap_abort <= cap_stop;
+
+      // time base restarted, no sample yet
+      if (smp_restart) begin
+        time_fresh <= 1'b1;
+      end else if (smp_stb) begin
+        time_fresh <= 1'b0;
+      end
 
       // requests
       if (flush) begin
@@ -383,8 +422,10 @@ module srch_sched #(
         if (cmd_capture) begin
           cfg_cap_req    <= 1'b1;
           cfg_cap_tag    <= cmd_tag;
+          cfg_cap_hc     <= cmd_timing;
+          cfg_cap_zero   <= (cmd_timing == 17'd0);
           cfg_cap_before <= (cmd_timing == 17'd0) ? (FRAME_LEN - 17'd1) : (cmd_timing - 17'd1);
-        end else if (cfg_cap_fire) begin
+        end else if (cap_first & ~cap_is_round) begin
           cfg_cap_req <= 1'b0;
         end
         if (round_cap_fire) begin
@@ -395,27 +436,32 @@ module srch_sched #(
       end
 
       // running capture
-      if (flush & (cap_running | cap_start)) begin
+      if (cap_stop) begin
         cap_running <= 1'b0;
       end else if (cap_start) begin
         cap_running <= 1'b1;
       end else if (cap_done) begin
         cap_running <= 1'b0;
       end
+      if (cap_start) begin
+        cap_began <= 1'b0;
+      end else if (cap_first) begin
+        cap_began <= 1'b1;
+      end
       if (cfg_cap_fire | round_cap_fire) begin
         cap_is_round <= round_cap_fire;
         cap_run_tag  <= round_cap_fire ? round_tag : cfg_cap_tag;
       end
 
-      // valid buffer
-      if (smp_restart | cap_start) begin
+      // valid buffer, overwritten from the first sample on
+      if (smp_restart | cap_first) begin
         cap_valid <= 1'b0;
-      end else if (cap_done & cap_running) begin
+      end else if (cap_complete) begin
         cap_valid <= 1'b1;
       end
 
       // capture report
-      if (cap_done & cap_running & ~flush) begin
+      if (cap_complete) begin
         cap_rpt_pending <= 1'b1;
         cap_rpt_round   <= cap_is_round;
         cap_rpt_tag     <= cap_run_tag;
@@ -739,7 +785,7 @@ module srch_sched #(
 
   // The shadow registers drive the generator load ports, so the next dwell is
   // prepared only after the last pass of the current one has loaded.
-  assign queue_pop = (shadow_state == P_IDLE) & ~more_passes & (queue_count != 4'd0) & cap_valid & ~flush;
+  assign queue_pop = (shadow_state == P_IDLE) & ~more_passes & (queue_count != 4'd0) & buffer_ready & ~flush;
 
   srch_clock_gate u_shadow_gate (
     .clk         (clk),
@@ -1190,7 +1236,7 @@ module srch_sched #(
         end
       end
 
-      if (cap_done & cap_running & ~flush) begin
+      if (cap_complete) begin
         cap_rank <= 2'(owed_step1) + 2'(owed_step2) + 2'(owed_done) - 2'(rpt_done_round);
       end else if (rpt_done_round & (cap_rank != 2'd0)) begin
         cap_rank <= cap_rank - 2'd1;
@@ -1207,5 +1253,6 @@ module srch_sched #(
   auto_no_overflow:   assert property (@(posedge clk) disable iff (!rst_n) !(auto_request & ~auto_push & (auto_count == 4'd8)));
   states_held:        assert property (@(posedge clk) disable iff (!rst_n) !(pass_start & (shadow_state != P_IDLE)));
   flight_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(load_dwell & (flight_count == 3'd4)));
+  host_capture_at_b:  assert property (@(posedge clk) disable iff (!rst_n) !(cap_first & ~cap_is_round & (smp_hc != cfg_cap_hc)));
 
 endmodule

@@ -68,8 +68,8 @@ EDITS = {
     },
     "queue_no_underflow": {
         "file": "srch_sched.sv",
-        "old": "assign queue_pop = (shadow_state == P_IDLE) & ~more_passes & (queue_count != 4'd0) & cap_valid & ~flush;",
-        "new": "assign queue_pop = (shadow_state == P_IDLE) & ~more_passes & cap_valid & ~flush;",
+        "old": "assign queue_pop = (shadow_state == P_IDLE) & ~more_passes & (queue_count != 4'd0) & buffer_ready & ~flush;",
+        "new": "assign queue_pop = (shadow_state == P_IDLE) & ~more_passes & buffer_ready & ~flush;",
         "case": "workload",
         "change": "queue_pop without its queue_count != 0 term",
     },
@@ -82,8 +82,8 @@ EDITS = {
     },
     "states_held": {
         "file": "srch_sched.sv",
-        "old": "assign queue_pop = (shadow_state == P_IDLE) & ~more_passes & (queue_count != 4'd0) & cap_valid & ~flush;",
-        "new": "assign queue_pop = (shadow_state == P_IDLE) & (queue_count != 4'd0) & cap_valid & ~flush;",
+        "old": "assign queue_pop = (shadow_state == P_IDLE) & ~more_passes & (queue_count != 4'd0) & buffer_ready & ~flush;",
+        "new": "assign queue_pop = (shadow_state == P_IDLE) & (queue_count != 4'd0) & buffer_ready & ~flush;",
         "case": "workload",
         "change": "queue_pop without ~more_passes, so the next job is prepared between passes",
     },
@@ -124,10 +124,17 @@ EDITS = {
     },
     "capture_apart": {
         "file": "srch_sched.sv",
-        "old": "if (smp_restart | cap_start) begin",
-        "new": "if (smp_restart) begin",
+        "old": "assign buffer_ready = cap_valid & ~cap_running & ~cap_start;",
+        "new": "assign buffer_ready = cap_valid | cap_running;",
         "case": "search",
-        "change": "cap_valid not cleared by cap_start, so queued jobs run during a capture",
+        "change": "the buffer counts as ready while a capture runs, so queued jobs run during it",
+    },
+    "host_capture_at_b": {
+        "file": "srch_sched.sv",
+        "old": "cfg_cap_before <= (cmd_timing == 17'd0) ? (FRAME_LEN - 17'd1) : (cmd_timing - 17'd1);",
+        "new": "cfg_cap_before <= cmd_timing;",
+        "case": "workload",
+        "change": "a host capture arms on sample B, so it starts with sample B + 1",
     },
     "load_between_chips": {
         "file": "srch_buf.sv",
