@@ -824,7 +824,7 @@ index 186b390..fc31434 100644
        res_verified <= !ctx_kind && res_verified_reg;
        res_auto     <= ctx_auto;
 diff --git a/rtl/srch_rpt_tx.sv b/rtl/srch_rpt_tx.sv
-index 4509cb3..fb14c7b 100644
+index 4509cb3..d8fc01e 100644
 --- a/rtl/srch_rpt_tx.sv
 +++ b/rtl/srch_rpt_tx.sv
 @@ -17,6 +17,7 @@ module srch_rpt_tx (
@@ -879,7 +879,21 @@ index 4509cb3..fb14c7b 100644
        .test_enable (scan_en),
        .gated_clk   (fifo_gclk[e])
      );
-@@ -77,7 +85,9 @@ module srch_rpt_tx (
+@@ -73,11 +81,22 @@ module srch_rpt_tx (
+     assign fifo_flat[33*e +: 33] = entry;
+   end
+ 
+-  assign fifo_head = fifo_flat[33*fifo_rd +: 33];
++  // A read pointer past the last entry, which only a scan load can set, reads
++  // zero.
++  always_comb begin
++    fifo_head = '0;
++    for (int e = 0; e < FIFO_DEPTH; e++) begin
++      if (fifo_rd == 5'(e)) begin
++        fifo_head = fifo_flat[33*e +: 33];
++      end
++    end
++  end
  
    // Reserved and stored words together. A take reserves a whole report, and
    // each word leaves the count as it is sent.
@@ -890,7 +904,7 @@ index 4509cb3..fb14c7b 100644
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -89,15 +99,15 @@ module srch_rpt_tx (
+@@ -89,15 +108,15 @@ module srch_rpt_tx (
        credit_avail <= 1'b0;
      end else begin
        if (dw_valid) begin
@@ -909,7 +923,7 @@ index 4509cb3..fb14c7b 100644
      end
    end
  
-@@ -305,10 +315,10 @@ module srch_rpt_tx (
+@@ -305,10 +324,10 @@ module srch_rpt_tx (
    // Protocol checks
    // ==========================================================================
  
