@@ -361,7 +361,7 @@ class Srch:
             self.round_sample(n, hc)
 
     def start_capture(self, n, request):
-        if self.now < self.bank_free or self.queue:
+        if self.now < self.bank_free or (self.queue and self.buffer is not None):
             raise ModelError("capture at hc %d starts with the bank busy or jobs queued" % self.hc(n))
         self.capture_running = dict(request, first=n, start=self.hc(n))
         self.buffer = None
@@ -673,7 +673,14 @@ class Srch:
                 return 5, opcode, tag
         if opcode == OP_SEARCH and self.round is not None:
             return 6, opcode, tag
+        if opcode in (OP_VERIFY, OP_PATH) and self.queue_free() <= 0 and not self.queue_can_drain():
+            return 7, opcode, tag
         return 0, opcode, tag
+
+    def queue_can_drain(self):
+        """A full queue drains only on a valid capture or one that is still to come."""
+        return (self.buffer is not None or self.capture_pending is not None or self.capture_running is not None
+                or self.round is not None)
 
     def can_accept(self, action):
         code, opcode, _ = action
@@ -709,8 +716,12 @@ class Srch:
         elif opcode == OP_SEARCH:
             self.round = Round(tag)
         elif opcode == OP_ABORT:
-            if self.capture_running is not None:
-                raise ModelError("ABORT during a capture")
+            # A running host capture completes. The round's own stops with the
+            # round and leaves no valid capture.
+            running = self.capture_running
+            if running is not None and running.get("round") is not None:
+                self.capture_running = None
+                self.log("round's capture stopped by ABORT")
             self.round = None
             self.capture_pending = None
             self.queue = []

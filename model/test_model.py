@@ -184,6 +184,7 @@ def test_job_packets_wait_for_a_free_queue_entry():
     verify = [srch.Packet(10, [(srch.OP_VERIFY << 24) | (1 << 16) | tag, (3 << 17) | 1000]) for tag in (1, 2)]
     model = srch.Srch(idle_samples(400), verify, [], 8, srch.corners(8)[1])
     model.queue = [srch.Job("verify", 99) for _ in range(srch.QUEUE_SIZE - 1)]
+    model.capture_pending = {"start": 70000, "tag": 98}
     model.run()
     assert len(model.queue) == srch.QUEUE_SIZE
     assert model.packet_index == 1
@@ -231,3 +232,115 @@ def test_slot_is_latched_at_the_verification_result():
     path = model.queue[-1]
     assert (path.kind, path.slot, path.window, path.hypothesis) == ("path", 5, 1000 - 32, 2)
     assert model.regs[srch.REG_SLOT] == 9
+
+
+# --------------------------------------------------------------------------
+# ABORT, jobs before any capture and capture start
+# --------------------------------------------------------------------------
+
+def noise_samples(count, seed=1):
+    rng = np.random.default_rng(seed)
+    return (np.ones(count, dtype=bool), rng.integers(-8, 8, count, dtype=np.int64),
+            rng.integers(-8, 8, count, dtype=np.int64))
+
+
+def header(opcode, length, tag):
+    return (opcode << 24) | (length << 16) | tag
+
+
+def test_abort_leaves_a_running_host_capture_to_complete():
+    packets = [srch.Packet(10, [header(srch.OP_CAPTURE, 1, 3), 100]),
+               srch.Packet(100 + 2500, [header(srch.OP_ABORT, 0, 4)]),
+               srch.Packet(100 + 4200, [header(srch.OP_READ, 1, 5), (1 << 8) | srch.REG_STATUS]),
+               srch.Packet(100 + 4200, [header(srch.OP_VERIFY, 1, 6), (3 << 17) | 1000])]
+    for corner in srch.corners(8):
+        model = srch.Srch(noise_samples(100 + 4300), packets, [], 8, corner)
+        reports = model.run()
+        assert [(r.kind, r.tag) for r in reports] == [(srch.RPT_CAPTURE, 3), (srch.RPT_REG_DATA, 5),
+                                                      (srch.RPT_VERIFY, 6)]
+        assert reports[0].payload[0] == 100
+        assert reports[1].payload == [srch.STATUS_BUFFER]
+        assert reports[2].payload[6] & 0x1FFFF == 100
+
+
+def test_abort_drops_a_pending_capture_and_stops_the_rounds_own():
+    model = srch.Srch(idle_samples(10), [], [], 8, srch.corners(8)[0])
+    abort = srch.Packet(0, [header(srch.OP_ABORT, 0, 4)])
+    model.capture_pending = {"start": 5000, "tag": 3}
+    model.execute(abort, model.check_packet(abort))
+    assert model.capture_pending is None
+
+    round_ = srch.Round(7)
+    model.round = round_
+    model.capture_running = {"tag": 7, "round": round_, "first": 0, "start": 0}
+    model.execute(abort, model.check_packet(abort))
+    assert model.round is None and model.capture_running is None and model.buffer is None
+    assert not model.status() & srch.STATUS_BUFFER
+
+
+@pytest.mark.parametrize("opcode, payload", [(srch.OP_VERIFY, [(3 << 17) | 1000]), (srch.OP_PATH, [16, 1000])])
+def test_a_job_that_no_capture_can_drain_fails_with_code_7(opcode, payload):
+    model = srch.Srch(idle_samples(10), [], [], 8, srch.corners(8)[0])
+    job = srch.Packet(0, [header(opcode, len(payload), 9)] + payload)
+    model.queue = [srch.Job("verify", 99) for _ in range(srch.QUEUE_SIZE)]
+    assert model.check_packet(job) == (7, opcode, 9)
+
+    # held instead while anything can still drain the queue
+    for name, value in (("buffer", ([], [], 0, 0)), ("capture_pending", {"start": 5000, "tag": 3}),
+                        ("capture_running", {"tag": 3, "first": 0, "start": 0}), ("round", srch.Round(7))):
+        setattr(model, name, value)
+        assert model.check_packet(job)[0] == 0
+        assert not model.can_accept(model.check_packet(job))
+        setattr(model, name, None)
+
+    # and queued with an entry free
+    model.queue.pop()
+    assert model.check_packet(job)[0] == 0
+
+
+def test_nine_jobs_before_the_first_capture_then_a_capture():
+    packets = [srch.Packet(10, [header(srch.OP_VERIFY, 1, tag), (3 << 17) | 1000]) for tag in range(1, 10)]
+    packets += [srch.Packet(10, [header(srch.OP_CAPTURE, 1, 10), 2000]),
+                srch.Packet(10, [header(srch.OP_READ, 1, 11), (1 << 8) | srch.REG_STATUS])]
+    for corner in srch.corners(8):
+        model = srch.Srch(noise_samples(2000 + 4200), packets, [], 8, corner)
+        reports = model.run()
+        kinds = [(r.kind, r.tag) for r in reports]
+        assert kinds[:3] == [(srch.RPT_ERROR, 9), (srch.RPT_REG_DATA, 11), (srch.RPT_CAPTURE, 10)]
+        assert reports[0].payload == [(srch.OP_VERIFY << 8) | 7]
+        assert reports[1].payload == [0]
+        assert sorted(kinds[3:]) == [(srch.RPT_VERIFY, tag) for tag in range(1, 9)]
+
+
+def test_round_settings_are_latched_at_the_first_sample_of_each_step():
+    step1 = 5 * 5120 + 510 - 4 * 5120
+    step2 = 4 * 5120
+    packets = [srch.Packet(3000, [header(srch.OP_SEARCH, 0, 1)]),
+               srch.Packet(3000, [header(srch.OP_WRITE, 2, 2), srch.REG_PSC, 0x00050302]),
+               srch.Packet(3000, [header(srch.OP_WRITE, 2, 3), srch.REG_SSC, 0x00000902]),
+               srch.Packet(0, [header(srch.OP_WRITE, 2, 4), srch.REG_SSC, 0x00000301],
+                           after=(header(srch.RPT_STEP1, 8, 1), 0))]
+    model = srch.Srch(noise_samples(step2 + 10), packets, [], 8, srch.corners(8)[1])
+    model.run()
+    r = model.round
+    assert (r.step1_start, r.psc_slots, r.psc_shift, r.psc_excl) == (step1, 2, 3, 5)
+    assert (r.step2_start, r.ssc_frames, r.ssc_shift) == (step2, 1, 3)
+    assert r.capture_at == step2
+    step1_report = next(rep for rep in model.reports if rep.kind == srch.RPT_STEP1)
+    written = next(t for t, tag in model.writes if tag == 4)
+    assert step1_report.end < written < model.edge(step2)
+
+
+def test_a_capture_at_hc_0_starts_with_the_first_sample_after_either_reset():
+    count = 30 + 4200
+    valid, samples_i, samples_q = noise_samples(3 * count)
+    for start in (0, count, 2 * count):
+        valid[start:start + 30] = False
+    events = [srch.Event(count - 1, 1, 4), srch.Event(2 * count - 1, 2, 2)]
+    packets = [srch.Packet(1, [header(srch.OP_CAPTURE, 1, 1), 0]),
+               srch.Packet(count + 2, [header(srch.OP_CAPTURE, 1, 2), 0]),
+               srch.Packet(2 * count + 5, [header(srch.OP_CAPTURE, 1, 3), 0])]
+    for corner in srch.corners(8):
+        model = srch.Srch((valid, samples_i, samples_q), packets, events, 8, corner)
+        reports = [r for r in model.run() if r.kind == srch.RPT_CAPTURE and r.status == "sent"]
+        assert [(r.tag, r.payload[0]) for r in reports] == [(1, 0), (2, 0), (3, 0)]
