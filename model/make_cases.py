@@ -909,6 +909,163 @@ def reset_pick(dpg):
     return case
 
 
+# --------------------------------------------------------------------------
+# Cases of the 90 MHz grade alone
+# --------------------------------------------------------------------------
+
+def abort_capture(dpg):
+    case = Case("abort_capture", dpg, 22, "ABORT during a host capture and while one is pending")
+    cells = [dl.Cell(137, 23456, cpich=0.55, psc=0.5, ssc=0.5, data=0.5, data_seed=111),
+             dl.Cell(300, 1001, cpich=0.5, psc=0.5, ssc=0.5)]
+    case.segment(cells, noise=1.4)
+    case.samples(20)
+    case.capture(CAPTURE_START, "CAPTURE that makes the buffer valid")
+    case.samples_to(CAPTURE_START + search.CAPTURE_SIZE + 20)
+
+    # ABORT once 2,500 samples of a running capture are in
+    running = case.n + 400
+    running_tag = case.capture(running, "CAPTURE running at the ABORT")
+    case.samples_to(running + 2500)
+    case.abort("ABORT during the capture")
+    case.samples(lines(60000))
+    case.read(srch.REG_STATUS, 1, "READ of STATUS after the capture")
+    case.verify(cells[0].group, cells[0].timing, "VERIFY on the capture that the ABORT met")
+    case.samples(late_dwell_lines(dpg, "verify") + 20)
+
+    # ABORT while a capture is pending, whose start then passes
+    pending = case.n + 600
+    case.capture(pending, "CAPTURE dropped by ABORT while pending")
+    case.abort("ABORT before the capture starts")
+    case.read(srch.REG_STATUS, 1, "READ of STATUS after the dropped capture")
+    case.verify(cells[1].group, cells[1].timing, "VERIFY on the capture before the dropped one")
+    case.samples_to(pending + search.CAPTURE_SIZE + 20)
+    case.finish()
+
+    captures = [(r.tag, r.payload[0]) for r in case.results(srch.RPT_CAPTURE)]
+    case.require(captures[1:] == [(running_tag, running)], "captures %s" % captures)
+    statuses = [r.payload[0] for r in case.results(srch.RPT_REG_DATA)]
+    case.require(statuses == [srch.STATUS_BUFFER] * 2, "STATUS %s" % statuses)
+    verified = case.results(srch.RPT_VERIFY)
+    case.require([r.payload[6] & 0x1FFFF for r in verified] == [running] * 2, "VERIFY on another capture")
+    case.require(all(r.job.result["verified"] for r in verified), "a cell failed")
+    return case
+
+
+def jobs_first(dpg):
+    case = Case("jobs_first", dpg, 23, "Nine jobs before any capture, after rst_n and after smp_rst_n")
+    cells = [dl.Cell(137, 23456, cpich=0.55, psc=0.5, ssc=0.5, data=0.5, data_seed=121),
+             dl.Cell(300, 1001, cpich=0.5, psc=0.5, ssc=0.5)]
+    case.segment(cells, noise=1.4)
+    case.samples(20)
+
+    # Nine VERIFY packets after the power-on reset. The ninth cannot be
+    # queued while no capture is valid or to come.
+    for k in range(9):
+        cell = cells[k % 2]
+        case.verify(cell.group, cell.timing, "VERIFY %d before any capture" % (k + 1))
+    start = case.n + 2000
+    case.capture(start, "CAPTURE behind the nine jobs")
+    case.read(srch.REG_STATUS, 1)
+    case.samples_to(start + search.CAPTURE_SIZE + 8 * late_dwell_lines(dpg, "verify") + 40)
+
+    # The same after smp_rst_n, which empties the buffer, with a PATH ninth
+    case.reset(2, 2)
+    case.segment(cells, noise=1.4)
+    case.samples(20)
+    for k in range(7):
+        cell = cells[k % 2]
+        case.verify(cell.group, cell.timing, "VERIFY %d after smp_rst_n" % (k + 1))
+    case.path(cells[0].code, 1, (cells[0].timing - 32) % FRAME_SAMPLES, "PATH 8 after smp_rst_n")
+    case.path(cells[1].code, 2, (cells[1].timing - 32) % FRAME_SAMPLES, "PATH 9 after smp_rst_n")
+    start = case.n + 2000
+    case.capture(start, "CAPTURE behind the nine jobs after smp_rst_n")
+    case.read(srch.REG_STATUS, 1)
+    done = start + search.CAPTURE_SIZE
+    case.samples_to(done + 7 * late_dwell_lines(dpg, "verify") + late_dwell_lines(dpg, "path") + 40)
+    case.truncate(done + 20)
+    case.finish()
+
+    errors = [r.payload[0] for r in case.results(srch.RPT_ERROR)]
+    case.require(errors == [(srch.OP_VERIFY << 8) | 7, (srch.OP_PATH << 8) | 7], "errors %s" % errors)
+    verified = case.results(srch.RPT_VERIFY)
+    case.require(len(verified) == 15 and all(r.job.result["verified"] for r in verified), "a cell failed")
+    case.require(len(case.results(srch.RPT_PATH)) == 1, "PATH reports")
+    return case
+
+
+def latch_step(dpg):
+    case = Case("latch_step", dpg, 24, "Round settings written after SEARCH, before each step", SEARCH_SMP)
+    strong = dl.Cell(221, 30718, [dl.Path(0, 1.0), dl.Path(4, 0.8, 1.1), dl.Path(11, 0.6, 2.5)], cpich=0.6,
+                     psc=0.5, ssc=1.0, data=0.4, data_seed=131)
+    cells = [strong,
+             dl.Cell(58, 30718 + 2 * 40, cpich=0.45, psc=0.4, ssc=0.8, data_seed=132),
+             dl.Cell(390, 4001, cpich=0.45, psc=0.4, ssc=0.8, data=0.3, data_seed=133)]
+    case.segment(cells, noise=1.2)
+
+    # SEARCH 2,630 samples before step 1, then PSC and SSC written
+    case.samples(3000)
+    round_tag = case.search_round()
+    psc = (2, 3, 5)
+    case.write(srch.REG_PSC, [(psc[2] << 16) | (psc[1] << 8) | psc[0]], "WRITE of PSC before step 1")
+    case.write(srch.REG_SSC, [0x00000902], "WRITE of SSC before step 1, two frames")
+    step1 = next_sample(case.n, 510)
+    step2 = next_sample(step1 + psc[0] * SLOT_SAMPLES, 0)
+
+    # SSC written again once STEP1 has arrived, one frame with shift 3
+    case.write(srch.REG_SSC, [0x00000301], "WRITE of SSC after STEP1", after=report(srch.RPT_STEP1, round_tag))
+    step2_end = step2 + SLOT_SAMPLES * 14 + 2 * 2559 + 511
+    case.samples_to(step2_end + lines(120000, case.smp) + 100)
+    case.truncate(step2_end + 20)
+    case.abort("ABORT after STEP2", after=report(srch.RPT_STEP2, round_tag))
+    case.finish()
+
+    # The settings as they stood at the SEARCH, and at the end of step 1,
+    # must give other reports.
+    samples_i = np.array(case.samples_i, dtype=np.int64)
+    samples_q = np.array(case.samples_q, dtype=np.int64)
+    step1_report = case.results(srch.RPT_STEP1)[0].payload
+    found = search.pick_peaks(search.slot_energy(samples_i, samples_q, step1, *psc[:2]), psc[2])
+    case.require(step1_report == [(j << 16) | value for j, value in found], "STEP1 not at the written PSC")
+    before = search.pick_peaks(search.slot_energy(samples_i, samples_q, step1, 1, 6), 16)
+    case.require(found != before, "STEP1 the same at the PSC of the SEARCH")
+    step2_report = case.results(srch.RPT_STEP2)[0].payload
+    for shift, same in ((3, True), (9, False)):
+        metrics = [search.decode(search.code_energy(samples_i, samples_q, step2, step2, j, 1, shift))[2]
+                   for j, _ in found]
+        case.require((metrics == step2_report[1::2]) == same, "STEP2 metrics against ssc_shift %d" % shift)
+    case.require(case.results(srch.RPT_CAPTURE)[0].payload[0] == step2 % FRAME_SAMPLES, "round's capture")
+    case.require(len(case.results(srch.RPT_VERIFY)) == 1, "dwells after the ABORT")
+    return case
+
+
+def capture_zero(dpg):
+    case = Case("capture_zero", dpg, 25, "CAPTURE at hc 0 before the first sample after each reset")
+    cells = [dl.Cell(137, 23456, cpich=0.55, psc=0.5, ssc=0.5, data=0.5, data_seed=141),
+             dl.Cell(300, 1001, cpich=0.5, psc=0.5, ssc=0.5)]
+
+    # after the power-on reset, after rst_n and after smp_rst_n
+    case.segment(cells, noise=1.4)
+    case.idle(GAP_AFTER_RESET)
+    case.capture(0, "CAPTURE at hc 0 after the power-on reset", gate=1)
+    case.samples(search.CAPTURE_SIZE + 20)
+    for code, length, gate in ((1, 3, 3), (2, 2, 6)):
+        line = case.line
+        case.reset(code, length)
+        case.capture(0, "CAPTURE at hc 0 after reset code %d" % code, gate=line + gate)
+        case.segment(cells, noise=1.4)
+        case.samples(search.CAPTURE_SIZE + 20)
+    case.verify(cells[0].group, cells[0].timing)
+    case.samples(late_dwell_lines(dpg, "verify") + 20)
+    case.truncate(search.CAPTURE_SIZE + 20)
+    case.finish()
+
+    captures = [r.payload[0] for r in case.results(srch.RPT_CAPTURE)]
+    case.require(captures == [0, 0, 0], "capture starts %s" % captures)
+    verified = case.results(srch.RPT_VERIFY)
+    case.require(len(verified) == 1 and verified[0].job.result["verified"], "cell not verified")
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "search": search_case,
@@ -926,6 +1083,15 @@ BUILDERS = {
 # tests/cases/README.rst is locked as it stood at release 1.0, so a case added
 # later is described in its run record instead.
 README_LEFT_OUT = ("reset_pick",)
+
+# Cases written for the 90 MHz grade alone (with --suffix), so that the set
+# at 13.333 ns stays the locked one
+GRADE_BUILDERS = {
+    "abort_capture": abort_capture,
+    "jobs_first": jobs_first,
+    "latch_step": latch_step,
+    "capture_zero": capture_zero,
+}
 
 
 # --------------------------------------------------------------------------
@@ -1199,10 +1365,10 @@ The cases NAME{suffix} in this folder run srch with clk at {period} ns ({mhz} MH
 They are generated by ``model/make_cases.py --period-ns {period} --suffix
 {suffix}`` from the reference model and must not be edited. ``make cases``
 writes them together with the cases at 13.333 ns. The cases were generated
-for DESP_PER_GEN = {dpg}. Each case NAME{suffix} is made by the builder of case
-NAME, and its files, events and model are as described in Bussum-SRCH
-testbench cases, sections 2 and 3. The testbench must be run with
-``+period_ns={period}``.
+for DESP_PER_GEN = {dpg}. Each case NAME{suffix} whose NAME is a case at 13.333 ns is
+made by the builder of case NAME. The files, events and model of every case
+are as described in Bussum-SRCH testbench cases, sections 2 and 3. The
+testbench must be run with ``+period_ns={period}``.
 
 1 Cases
 =======
@@ -1249,6 +1415,46 @@ The testbench runs some checks only for a case of a given name. Note that
 workload{suffix} therefore prints no FIGURE lines and does not check that dwell
 pairs were queued during a capture, and backpressure{suffix} does not check that
 a dwell was dispatched after its stall.
+
+3 Cases without a set at 13.333 ns
+==================================
+
+The cases below are written only with ``--suffix``, so that the set at
+13.333 ns stays as it is. Each one checks rules of the interface
+specification on ABORT, the job queue, round settings or the start of a
+capture.
+
+* abort_capture{suffix}: a capture that makes the buffer valid, then a CAPTURE
+  at TIME + 400 and an ABORT once 2,500 of its samples are in. The capture
+  must complete and send its CAPTURE report with the packet's tag, a READ of
+  STATUS 60,000 cycles later must show BUFFER, and a VERIFY must run on that
+  capture. A CAPTURE 600 samples ahead is then dropped by an ABORT before
+  it starts, so no capture follows, STATUS keeps BUFFER and a second VERIFY
+  runs on the earlier capture.
+* jobs_first{suffix}: nine VERIFY packets back to back after the power-on
+  reset, with no capture valid or pending, then a CAPTURE about 2,000 samples
+  ahead and a READ of STATUS. The ninth VERIFY fails with error code 7 and
+  the eight queued jobs run on the capture. The same follows smp_rst_n,
+  which empties the buffer, with seven VERIFY and two PATH packets.
+* latch_step{suffix}: a SEARCH 2,630 samples before step 1, then writes of PSC
+  (two slots, psc_shift 3, psc_excl 5) and SSC (two frames, ssc_shift 9),
+  and a write of SSC (one frame, ssc_shift 3) once STEP1 has arrived, over
+  4,000 samples before step 2. Step 1 must use the PSC written, and step 2
+  and the round's capture the SSC written last, so the capture starts with
+  step 2. An ABORT after STEP2 leaves the dwell in progress to report. The
+  samples come at 112 ns.
+* capture_zero{suffix}: a CAPTURE at hc 0 accepted before the first sample
+  after the power-on reset, after rst_n alone and after smp_rst_n alone. Each
+  capture must start with that first sample.
+
+The model decides the following for these cases.
+
+* ABORT leaves a host capture whose first sample has arrived to complete and
+  report. A round's capture that runs at the ABORT stops with the round, and
+  no capture is then valid.
+* A VERIFY or PATH packet whose action is due while the job queue is full,
+  no capture is valid, pending or running and no round runs can never be
+  queued. It fails with error code 7, which is checked after codes 1 to 5.
 """
 
 
@@ -1262,24 +1468,29 @@ def main():
     parser.add_argument("--trace", action="store_true", help="print the timeline of each case")
     parser.add_argument("--no-slot-window", dest="slot_window", action="store_false",
                         help="search case without SLOT written while its path searches wait for the queue")
-    parser.add_argument("names", nargs="*", default=list(BUILDERS))
+    parser.add_argument("names", nargs="*")
     args = parser.parse_args()
     if not 0 < args.period_ns < SEARCH_SMP / 2:
         parser.error("clk must run at more than twice the fastest sample rate")
     period = args.period_ns
+    builders = dict(BUILDERS, **GRADE_BUILDERS) if args.suffix else BUILDERS
+    names = args.names or list(builders)
+    unknown = [name for name in names if name not in builders]
+    if unknown:
+        parser.error("no case %s%s" % (", ".join(unknown), "" if args.suffix else " without --suffix"))
 
     built = []
-    for name in args.names:
+    for name in names:
         if name == "search":
             case = search_case(args.desp_per_gen, args.slot_window)
         else:
-            case = BUILDERS[name](args.desp_per_gen)
+            case = builders[name](args.desp_per_gen)
         case.save(args.out / (name + args.suffix))
         print("%-13s %s" % (name + args.suffix, case.summary()))
         if args.trace:
             case.print_trace()
         built.append(case)
-    if set(args.names) == set(BUILDERS):
+    if set(names) == set(builders):
         if args.suffix:
             text = grade_readme(built, args.desp_per_gen, args.suffix)
         else:
