@@ -1,0 +1,431 @@
+// ============================================================================
+// link_tb.sv : configuration link acceptance while reports wait
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module link_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam real SMP_PERIOD_NS  = 130.208;
+  localparam int  WATCHDOG       = 100000;
+  localparam int  REPORT_WAIT    = 20000;
+  localparam int  MAX_WORDS      = 32;
+  localparam int  MAX_REPORTS    = 16;
+  localparam int  ERROR_LIMIT    = 20;
+
+
+  localparam logic [31:0] ID_VALUE    = 32'h5352_4348;
+  localparam logic [31:0] PSC_RESET   = 32'h0010_0601;
+  localparam logic [31:0] SSC_RESET   = 32'h0000_0701;
+  localparam logic [31:0] PATH_RESET  = 32'h8020_6004;
+  localparam logic [31:0] PSC_WRITTEN = 32'h0005_0302;
+  localparam logic [31:0] SSC_WRITTEN = 32'h0000_0902;
+  localparam logic [31:0] PATH_WRITTEN = 32'h8020_5005;
+
+  localparam logic [7:0] OP_VERIFY = 8'h20;
+  localparam logic [7:0] OP_PATH   = 8'h21;
+
+  // ==========================================================================
+  // Ports and design
+  // ==========================================================================
+
+  logic        clk;
+  logic        rst_n;
+  logic        scan_en;
+  logic        test_mode;
+  logic [7:0]  scan_in;
+  wire  [7:0]  scan_out;
+  logic        smp_clk;
+  logic        smp_rst_n;
+  logic        smp_valid;
+  logic [3:0]  smp_i;
+  logic [3:0]  smp_q;
+  logic [31:0] s_axis_tdata;
+  logic        s_axis_tvalid;
+  logic        s_axis_tlast;
+  wire         s_axis_tready;
+  wire  [31:0] m_axis_tdata;
+  wire         m_axis_tvalid;
+  wire         m_axis_tlast;
+  logic        m_axis_tready;
+
+  srch dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .smp_clk       (smp_clk),
+    .smp_rst_n     (smp_rst_n),
+    .smp_valid     (smp_valid),
+    .smp_i         (smp_i),
+    .smp_q         (smp_q),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready)
+  );
+
+  // ==========================================================================
+  // Verdict
+  // ==========================================================================
+
+  bit    verbose = 1'b0;
+  int    hold_cycles = 400;
+  int    slow_every = 16;
+  int    error_count = 0;
+  string first_error = "";
+  string part = "reset";
+
+  function automatic void fail(string text);
+    if (error_count == 0)
+      first_error = {part, ": ", text};
+    error_count++;
+    if (error_count <= ERROR_LIMIT)
+      $display("ERROR at %0.3f ns, %s: %s", $realtime, part, text);
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real    clk_period = 11.111;
+  longint cycle = 0;
+
+  // Edges are placed from absolute time, so that rounding to 1 ps does not
+  // move the period.
+  initial begin
+    real edge_time;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    clk = 1'b0;
+    edge_time = 0.0;
+    forever begin
+      edge_time += clk_period / 2.0;
+      #(edge_time - $realtime);
+      clk = ~clk;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  initial begin
+    smp_clk = 1'b0;
+    forever begin
+      #(SMP_PERIOD_NS / 2.0) smp_clk = 1'b1;
+      #(SMP_PERIOD_NS / 2.0) smp_clk = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Report link receiver
+  // ==========================================================================
+
+  typedef enum int { TREADY_OPEN, TREADY_HELD, TREADY_SLOW } flow_t;
+
+  flow_t       flow = TREADY_OPEN;
+  logic [31:0] rx_word   [0:MAX_REPORTS-1][0:MAX_WORDS-1];
+  int          rx_length [0:MAX_REPORTS-1];
+  int          rx_reports = 0;
+  int          rx_words = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      m_axis_tready <= 1'b0;
+    end else begin
+      case (flow)
+        TREADY_OPEN: m_axis_tready <= 1'b1;
+        TREADY_HELD: m_axis_tready <= 1'b0;
+        TREADY_SLOW: m_axis_tready <= (cycle % slow_every) == 0;
+        default:     m_axis_tready <= 1'b1;
+      endcase
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && m_axis_tvalid && m_axis_tready) begin
+      if (rx_reports < MAX_REPORTS && rx_words < MAX_WORDS)
+        rx_word[rx_reports][rx_words] <= m_axis_tdata;
+      rx_words++;
+      if (m_axis_tlast) begin
+        if (rx_reports < MAX_REPORTS)
+          rx_length[rx_reports] <= rx_words;
+        rx_reports++;
+        rx_words = 0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Configuration link driver
+  // ==========================================================================
+
+  logic [31:0] packet [0:MAX_WORDS-1];
+  int          packet_words = 0;
+  bit          job_on_way = 1'b0;
+
+  // A header and the word after it may each wait one cycle, because the
+  // link decodes a header one word behind the pins. The last word of a
+  // VERIFY or PATH may wait two while the last word of the job before it is
+  // still on its way to the parser. Any other word without tlast is taken at
+  // once, and a last word may wait as long as its action or report must.
+  function automatic int word_limit(int word, bit last, bit is_job);
+    if (last)
+      return (is_job && job_on_way) ? 2 : -1;
+    if (word <= 1)
+      return 1;
+    return 0;
+  endfunction
+
+  // Words are driven and tready is read at the falling edge, half a period
+  // away from the rising edge at which both sides sample. Driven just after
+  // the rising edge, a word reached the pin registers in that same edge in
+  // one of the two simulators.
+  int send_word;
+  int send_waited;
+  int send_limit;
+  bit send_last;
+  bit send_job;
+
+  task automatic send(string name, bit check_last = 1'b0);
+    send_job  = packet[0][31:24] == OP_VERIFY || packet[0][31:24] == OP_PATH;
+    send_word = 0;
+    while (send_word < packet_words) begin
+      send_last     = send_word == packet_words - 1;
+      s_axis_tdata  = packet[send_word];
+      s_axis_tlast  = send_last;
+      s_axis_tvalid = 1'b1;
+      send_waited   = 0;
+      while (!s_axis_tready) begin
+        send_waited++;
+        if (send_waited > WATCHDOG) begin
+          fail($sformatf("%s word %0d never accepted", name, send_word));
+          finish_run();
+        end
+        @(negedge clk);
+      end
+      @(negedge clk);
+      send_limit = word_limit(send_word, send_last, send_job);
+      if (verbose)
+        $display("%0.3f ns: %s word %0d taken after %0d cycles", $realtime, name, send_word, send_waited);
+      if (send_limit >= 0 && (check_last || !send_last) && send_waited > send_limit)
+        fail($sformatf("%s word %0d waited %0d cycles, at most %0d allowed", name, send_word, send_waited,
+                       send_limit));
+      send_word++;
+    end
+    job_on_way    = send_job;
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast  = 1'b0;
+  endtask
+
+  task automatic idle(int cycles);
+    job_on_way = 1'b0;
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  function automatic void packet2(logic [31:0] header, logic [31:0] word1);
+    packet[0] = header;
+    packet[1] = word1;
+    packet_words = 2;
+  endfunction
+
+  // ==========================================================================
+  // Report checks
+  // ==========================================================================
+
+  int checked = 0;
+
+  task automatic wait_reports(int count);
+    int waited;
+    waited = 0;
+    while (rx_reports < count && waited < REPORT_WAIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    @(negedge clk);
+    if (rx_reports < count)
+      fail($sformatf("%0d of %0d reports received", rx_reports, count));
+  endtask
+
+  // next received report against its header, with the payload checked by the caller
+  function automatic int take(logic [31:0] header);
+    int r;
+    r = checked;
+    checked++;
+    if (r >= rx_reports) begin
+      fail($sformatf("report %08h not received", header));
+      return -1;
+    end
+    if (rx_word[r][0] !== header) begin
+      fail($sformatf("report %0d: header %08h, expected %08h", r, rx_word[r][0], header));
+      return -1;
+    end
+    if (rx_length[r] != int'(header[23:16]) + 1) begin
+      fail($sformatf("report %08h: %0d words", header, rx_length[r]));
+      return -1;
+    end
+    return r;
+  endfunction
+
+  function automatic void expect_word(int r, int word, logic [31:0] value, string what);
+    if (r >= 0 && rx_word[r][word] !== value)
+      fail($sformatf("report %08h word %0d (%s): got %08h, expected %08h", rx_word[r][0], word, what,
+                     rx_word[r][word], value));
+  endfunction
+
+  function automatic void expect_defaults(int r);
+    expect_word(r, 1, ID_VALUE, "ID");
+    expect_word(r, 3, PSC_RESET, "PSC");
+    expect_word(r, 4, SSC_RESET, "SSC");
+    expect_word(r, 6, PATH_RESET, "PATH");
+    expect_word(r, 7, 32'h0, "STATUS");
+    expect_word(r, 8, 32'h0, "SLOT");
+    for (int a = 9; a < 16; a++)
+      expect_word(r, a + 1, 32'h0, "unused address");
+  endfunction
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    int r;
+
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("hold=%d", hold_cycles));
+    void'($value$plusargs("slow=%d", slow_every));
+    if (slow_every < 1)
+      slow_every = 1;
+
+    // quiet inputs
+    rst_n         = 1'b0;
+    smp_rst_n     = 1'b0;
+    scan_en       = 1'b0;
+    test_mode     = 1'b0;
+    scan_in       = '0;
+    smp_valid     = 1'b0;
+    smp_i         = '0;
+    smp_q         = '0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast  = 1'b0;
+    s_axis_tdata  = '0;
+
+    fork
+      begin
+        repeat (WATCHDOG) @(posedge clk);
+        fail($sformatf("watchdog after %0d cycles", WATCHDOG));
+        finish_run();
+      end
+    join_none
+
+    // both resets over four smp_clk periods
+    #(4.0 * SMP_PERIOD_NS);
+    @(negedge clk);
+    rst_n     = 1'b1;
+    smp_rst_n = 1'b1;
+    repeat (20) @(negedge clk);
+
+    // Jobs back to back with nothing waiting
+    part = "jobs";
+    packet2(32'h2001_0011, {9'd0, 6'd3, 17'd1000});
+    send("VERIFY 0x11", 1'b1);
+    packet2(32'h2001_0012, {9'd0, 6'd5, 17'd2000});
+    send("VERIFY 0x12", 1'b1);
+    packet[0] = 32'h2102_0013;
+    packet[1] = 32'h0001_0010;
+    packet[2] = 32'd3000;
+    packet_words = 3;
+    send("PATH 0x13", 1'b1);
+    idle(100);
+
+    // Input A: a malformed packet and a WRITE while REG_DATA waits on a
+    // blocked m_axis
+    part = "input A";
+    flow = TREADY_HELD;
+    packet2(32'h0201_0023, 32'h0000_1000);
+    send("READ 0x23");
+    idle(30);
+    packet[0] = 32'h0806_0025;
+    for (int w = 1; w <= 6; w++)
+      packet[w] = w;
+    packet_words = 7;
+    fork
+      begin
+        repeat (hold_cycles) @(negedge clk);
+        flow = TREADY_OPEN;
+      end
+    join_none
+    send("unknown opcode 0x25");
+    packet[0] = 32'h0107_0026;
+    packet[1] = 32'h0000_0000;
+    packet[2] = 32'hFFFF_FFFF;
+    packet[3] = 32'hFFFF_FFFF;
+    packet[4] = PSC_WRITTEN;
+    packet[5] = SSC_WRITTEN;
+    packet[6] = 32'h0000_0040;
+    packet[7] = PATH_WRITTEN;
+    packet_words = 8;
+    send("WRITE 0x26");
+    packet2(32'h0201_0027, 32'h0000_0402);
+    send("READ 0x27");
+    while (flow != TREADY_OPEN)
+      @(negedge clk);
+    wait_reports(3);
+    r = take(32'h8110_0023);
+    expect_defaults(r);
+    r = take(32'h8201_0025);
+    expect_word(r, 1, 32'h0000_0801, "code 1, opcode 0x08");
+    r = take(32'h8104_0027);
+    expect_word(r, 1, PSC_WRITTEN, "PSC");
+    expect_word(r, 2, SSC_WRITTEN, "SSC");
+    expect_word(r, 4, PATH_WRITTEN, "PATH");
+    idle(100);
+
+    // Input B: a READ with tlast one word late while REG_DATA leaves slowly
+    part = "input B";
+    flow = TREADY_SLOW;
+    packet2(32'h0201_0028, 32'h0000_1000);
+    send("READ 0x28");
+    idle(30);
+    packet[0] = 32'h0201_0029;
+    packet[1] = 32'h0000_0100;
+    packet[2] = 32'h0000_0000;
+    packet_words = 3;
+    send("READ 0x29 one word long");
+    packet2(32'h0201_002A, 32'h0000_0106);
+    send("READ 0x2A");
+    wait_reports(6);
+    r = take(32'h8110_0028);
+    expect_word(r, 1, ID_VALUE, "ID");
+    expect_word(r, 3, PSC_WRITTEN, "PSC");
+    r = take(32'h8201_0029);
+    expect_word(r, 1, 32'h0000_0204, "code 4, opcode 0x02");
+    r = take(32'h8101_002A);
+    expect_word(r, 1, 32'h0000_0000, "STATUS");
+
+    // nothing else on the link
+    flow = TREADY_OPEN;
+    idle(1000);
+    if (rx_reports != checked)
+      fail($sformatf("%0d reports received, %0d expected", rx_reports, checked));
+    finish_run();
+  end
+
+endmodule
