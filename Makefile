@@ -101,6 +101,37 @@ bench-locked: $(DESIGN_READY)
 	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" $(if $(filter final,$(REVISION)),$(ECO_DESIGN),design.json) $(LOCKED_DESIGN)
 	$(SIGNOFF) run $(LOCKED_CONFIG) -j $(JOBS) --only design,bench --out $(BUILD)/signoff/$(OUT_PREFIX)bench_locked
 
+# Cases of the grade alone on the testbench, and the configuration link's
+# acceptance testbench, each run from a description that make writes into
+# the build folder
+FAULT_CASES   = abort_capture jobs_first latch_step capture_zero
+FAULT_PREFIX  = $(BUILD)/$(if $(filter final,$(REVISION)),final/)
+FAULT_CONFIG  = signoff/srch$(if $(filter final,$(REVISION)),_final)_faults_90.toml
+FAULT_SOURCE  = $(if $(filter final,$(REVISION)),$(ECO_DESIGN),design.json)
+LINK_ARGS     = +hold=400 +slow=16
+
+.PHONY: bench-faults link-bench interface-tests interface-tests-final
+bench-faults: $(DESIGN_READY)
+	mkdir -p $(FAULT_PREFIX)
+	$(PYTHON) -c "import json, sys; design = json.load(open(sys.argv[1])); \
+	  design['bench']['plusargs'] = ['+test=%s$(GRADE_SUFFIX)' % name for name in sys.argv[3:]]; \
+	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" $(FAULT_SOURCE) $(FAULT_PREFIX)design_faults.json $(FAULT_CASES)
+	$(SIGNOFF) run $(FAULT_CONFIG) -j $(JOBS) --only design,bench --out $(BUILD)/signoff/$(OUT_PREFIX)bench_faults
+
+link-bench: $(DESIGN_READY)
+	mkdir -p $(FAULT_PREFIX)
+	$(PYTHON) -c "import json, sys; design = json.load(open(sys.argv[1])); \
+	  design['bench'] = dict(design['bench'], top='link_tb', files=[sys.argv[3]], data=[], defines=[], \
+	                         plusargs=[sys.argv[4]]); \
+	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" \
+	  $(FAULT_SOURCE) $(FAULT_PREFIX)design_link.json $(if $(filter final,$(REVISION)),$(ECO_TREE_PATH)/)tests/link_tb.sv '$(LINK_ARGS)'
+	$(SIGNOFF) run $(FAULT_CONFIG) -D bench=link -j $(JOBS) --only design,bench --out $(BUILD)/signoff/$(OUT_PREFIX)link_bench
+
+interface-tests: bench-faults link-bench
+
+interface-tests-final:
+	$(MAKE) --no-print-directory interface-tests REVISION=final
+
 # Function on the RTL (testbench, and mutants once the bench passes)
 function: $(DESIGN_READY)
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(OUT_PREFIX)function
@@ -153,7 +184,8 @@ assertion-fails-fail: $(DESIGN_READY)
 	@echo "the check failed on both edits that keep their rule, as it must"
 
 # Continuous integration: function, placement flow, equivalence and early checks
-ci: model-test function assertion-fails ci-flow equivalence early check-floorplan check-floorplan-fails function-final
+ci: model-test interface-tests function assertion-fails ci-flow equivalence early check-floorplan check-floorplan-fails \
+    function-final interface-tests-final
 
 # Short four-state run: the bench fails if a control output is unknown
 # after reset. The final revision's bench runs in the patched copy, where

@@ -41,6 +41,22 @@ name   = ["u_ram_*.u_macro/addr0*", "u_ram_*.u_macro/wmask0*", "u_ram_*.u_macro/
 reason = "The SRAM Liberty sets 0.04 ns on its address and mask pins, which no sky130_fd_sc_hd cell meets at the slow corner, so these pins are held to the SDC's 0.75 ns limit (design review finding 14)."
 
 # ----------------------------------------------------------------------------
+# Benches beside the design's
+# ----------------------------------------------------------------------------
+
+# The cases of the grade alone, and the configuration link's acceptance
+# while reports wait (make bench-faults and make link-bench run them alone)
+[[extra_bench]]
+top      = "srch_tb"
+files    = ["tb/srch_tb.sv"]
+plusargs = ["+test=abort_capture_90", "+test=jobs_first_90", "+test=latch_step_90", "+test=capture_zero_90"]
+
+[[extra_bench]]
+top      = "link_tb"
+files    = ["tests/link_tb.sv"]
+plusargs = ["+hold=400 +slow=16"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
