@@ -1016,7 +1016,6 @@ def latch_step(dpg):
     step2_end = step2 + SLOT_SAMPLES * 14 + 2 * 2559 + 511
     case.samples_to(step2_end + lines(120000, case.smp) + 100)
     case.truncate(step2_end + 20)
-    case.abort("ABORT after STEP2", after=report(srch.RPT_STEP2, round_tag))
     case.finish()
 
     # The settings as they stood at the SEARCH, and at the end of step 1,
@@ -1034,7 +1033,8 @@ def latch_step(dpg):
                    for j, _ in found]
         case.require((metrics == step2_report[1::2]) == same, "STEP2 metrics against ssc_shift %d" % shift)
     case.require(case.results(srch.RPT_CAPTURE)[0].payload[0] == step2 % FRAME_SAMPLES, "round's capture")
-    case.require(len(case.results(srch.RPT_VERIFY)) == 1, "dwells after the ABORT")
+    case.require(len(case.results(srch.RPT_VERIFY)) == 8, "VERIFY reports")
+    case.require([r.tag for r in case.results(srch.RPT_DONE)] == [round_tag], "no DONE")
     return case
 
 
@@ -1441,8 +1441,8 @@ capture.
   and a write of SSC (one frame, ssc_shift 3) once STEP1 has arrived, over
   4,000 samples before step 2. Step 1 must use the PSC written, and step 2
   and the round's capture the SSC written last, so the capture starts with
-  step 2. An ABORT after STEP2 leaves the dwell in progress to report. The
-  samples come at 112 ns.
+  step 2. The round then runs to its DONE report. The samples come at
+  112 ns.
 * capture_zero{suffix}: a CAPTURE at hc 0 accepted before the first sample
   after the power-on reset, after rst_n alone and after smp_rst_n alone. Each
   capture must start with that first sample.

@@ -39,8 +39,8 @@ abort_capture_90 CAPTURE at TIME + 400, ABORT after 2,500 of its samples, READ o
 jobs_first_90    Nine VERIFY packets before any capture, a CAPTURE 2,000 samples
                  ahead and a READ, then the same after smp_rst_n with a PATH ninth
 latch_step_90    SEARCH 2,630 samples before step 1, PSC 0x00050302 and SSC
-                 0x00000902 written, SSC 0x00000301 written after STEP1, ABORT
-                 after STEP2 (samples at 112 ns)
+                 0x00000902 written, SSC 0x00000301 written after STEP1, then the
+                 whole round (samples at 112 ns)
 capture_zero_90  CAPTURE at hc 0 before the first sample after the power-on reset,
                  rst_n and smp_rst_n
 link_tb          Jobs back to back, then a malformed packet and a WRITE behind a
@@ -79,7 +79,7 @@ run::
 
    ERROR at 1234459.878 ns: report 1 header 90080001 (expected packet 0, line 2) word 1: got 09ff04c4, expected 00014324
    ERROR at 10782464.397 ns: report 2 header 92020001 (expected packet 1, line 11) word 1: got 00003c00, expected 00005000
-   ERROR at 12861762.520 ns: timed out 171516 cycles after the last sample: 4 of 5 packets sent, 0 of 0 events done, 2 required reports missing, first expected packet 2 (line 13, header 91100001)
+   ERROR at 13342891.042 ns: timed out 214818 cycles after the last sample: 4 of 4 packets sent, 0 of 0 events done, 13 required reports missing, first expected packet 2 (line 13, header 91100001)
 
 capture_zero_90 sends no CAPTURE report, because each capture at hc 0 waits
 for the next frame::
@@ -94,6 +94,15 @@ after each header after at most one::
    ERROR at 6977.708 ns, input A: WRITE 0x26 word 2 waited 407 cycles, at most 0 allowed
    ERROR at 10899.891 ns, input B: READ 0x29 one word long word 1 waited 202 cycles, at most 1 allowed
 
+Each case was also run in a copy without the stimulus that meets the rule:
+abort_capture_90 without the first ABORT, jobs_first_90 with eight jobs in
+each part, latch_step_90 with PSC and SSC written before the SEARCH (with
+the same STEP1, STEP2 and dwell words expected), and capture_zero_90 with
+captures at hc 1. All four passed on the grade's RTL, so each case fails on
+its rule alone. An earlier latch_step_90 that sent ABORT once STEP2 had
+arrived expected the dwell in progress to report, but the RTL had not yet
+dispatched one, so the case now runs the whole round.
+
 The link testbench gave the same waits in the simulator of tools/ and in the
 sign-off's. Its report checks were seen to fail on a copy that expected
 error code 2 and wrote the reset value of PSC, and the model's new unit tests
@@ -105,12 +114,15 @@ four runs in parallel. A failing run waits 50,000 cycles past its stream.
 ================ ========= ==================
 Run              Base      Final revision
 ================ ========= ==================
-abort_capture_90 4.5 s     3.3 s
-jobs_first_90    3.3 s     2.5 s
-latch_step_90    15.5 s    12.2 s
-capture_zero_90  3.2 s     2.1 s
+abort_capture_90 3.8 s     2.5 s
+jobs_first_90    2.4 s     3.3 s
+latch_step_90    11.6 s    11.9 s
+capture_zero_90  2.6 s     2.0 s
 link_tb          0.04 s    0.02 s
 ================ ========= ==================
+
+The passing copy of latch_step_90 took 13.0 s, so the case will take about
+as long on the mended RTL.
 
 3 Runs on the mended RTL
 ========================
@@ -130,4 +142,5 @@ benches.
   model only, since a case would need a step 2 of its own.
 * The final revision's report FIFO read past its 18 entries is reached only
   by a scan load, which no functional run makes.
-* latch_step_90 holds one step 2 of 76,800 samples and runs for over 10 s.
+* latch_step_90 holds one step 2 of 76,800 samples and runs for over 10 s,
+  which adds to the bench time that signoff/pending already carries.
