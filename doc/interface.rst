@@ -198,11 +198,15 @@ Opcode  Name       Length  Payload and action
                            A REG_DATA report returns N registers.
 0x10    SEARCH     0       Starts an automatic search round (section 5).
 0x11    ABORT      0       Stops the search round, drops a pending capture and flushes
-                           the job queue. The dwell in progress completes. It is the one
-                           whose first code has been loaded. A dispatched dwell that has
-                           not loaded its first code is flushed.
+                           the job queue. A running capture of the round stops and leaves
+                           no valid capture. A running host capture completes, and so
+                           does the dwell in progress, the one whose first code has been
+                           loaded. A dispatched dwell that has not loaded its first code
+                           is flushed.
 0x12    CAPTURE    1       Bits 16:0 start time hc. The buffer captures 4,096 samples
-                           starting with the next sample whose time base equals it.
+                           starting with the next sample whose time base equals it and
+                           that reaches the core three or more clk cycles after the
+                           packet's action.
 0x20    VERIFY     1       Bits 22:17 code group, bits 16:0 frame timing T.
                            Queues a verification dwell (section 6.3).
 0x21    PATH       2       Word 1 bits 12:0 scrambling code number, bits 19:16 profile
@@ -230,6 +234,8 @@ Code  Condition
       over 16, a WRITE length of 18 or more, or a register address past 0x0F,
       the last one of a READ or WRITE range included
 6     SEARCH while a search round is running
+7     VERIFY or PATH with the job queue full while no capture is valid, pending
+      or running and no search round is running
 ===== =========================================================================
 
 Codes 1, 2 and 5 are detected once the words that hold the fields have
@@ -303,7 +309,7 @@ Fields                     Latched at
 ========================== ====================================================
 psc_slots, psc_shift,      The first sample of step 1
 psc_excl
-ssc_frames, ssc_shift      The first sample of step 2
+ssc_frames, ssc_shift      The last sample before step 2
 ver_thr, prf_shift,        The dispatch of each dwell
 path_thr, div_thr
 ps_pre, auto_path, SLOT    The verification result that queues a path search
@@ -349,9 +355,12 @@ picker ends with fewer than eight entries, the missing candidates are reported
 last with position 0 and energy 0, and step 2 processes them at position 0.
 
 A capture is pending from the acceptance of its CAPTURE packet until its first
-sample. A second CAPTURE is held while one is pending or running. A capture
+sample. From that sample until the capture completes no capture is valid. A
+second CAPTURE is held while one is pending or running. A capture
 starts with jobs queued only when no valid capture exists, so that a job sent
-before the first CAPTURE cannot block it.
+before the first CAPTURE cannot block it. A VERIFY or PATH that finds the
+queue full with no capture to come is refused with error code 7
+(section 3.1), so that the link is never held for good.
 
 Jobs from the search round and from VERIFY and PATH packets share one job
 queue of eight entries, which dispatches in order. The order in which the round

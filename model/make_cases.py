@@ -1455,6 +1455,11 @@ The model decides the following for these cases.
 * A VERIFY or PATH packet whose action is due while the job queue is full,
   no capture is valid, pending or running and no round runs can never be
   queued. It fails with error code 7, which is checked after codes 1 to 5.
+* ssc_frames and ssc_shift are latched at the last sample before step 2,
+  the sample on which the round's capture in step 2's first frame is
+  decided, so that both take the same value. Section 4 of README.rst gives
+  the first sample of step 2, as it stood before; no case of either set
+  writes SSC within that sample period.
 """
 
 

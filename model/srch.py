@@ -403,11 +403,12 @@ class Srch:
                 raise ModelError("the peak picker kept only %d candidates" % len(r.candidates))
             r.state = "wait2"
             self.push(self.now + self.corner.pick * self.clk, "pick", r)
+        elif r.state == "wait2" and hc % SLOT_SAMPLES == SLOT_SAMPLES - 1:
+            r.ssc_frames = self.field(REG_SSC, 0, 4)
+            r.ssc_shift = self.field(REG_SSC, 8, 4)
         elif r.state == "wait2" and hc % SLOT_SAMPLES == 0:
             r.step2_start = n
             r.step2_hc = hc
-            r.ssc_frames = self.field(REG_SSC, 0, 4)
-            r.ssc_shift = self.field(REG_SSC, 8, 4)
             r.step2_last = search.step2_end(n, [c[0] for c in r.candidates], r.ssc_frames)
             r.capture_at = n + FRAME_SAMPLES * (r.ssc_frames - 1)
             r.state = "step2"

@@ -59,8 +59,8 @@ module srch_ssc_corr (
   logic       one_frame;
   logic       settings_take;
 
-  // Taken with the first sample of step 2. The one-frame capture is decided
-  // on the sample before, from the register value of that cycle.
+  // Taken with the last sample before step 2, the one on which the
+  // one-frame capture is decided, so that both see the same value.
   assign one_frame = (ssc_frames[3:1] == 3'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -143,7 +143,7 @@ module srch_ssc_corr (
   logic       engine_idle;
 
   assign sample_in_step = smp1_valid & ((state == RUN) | ((state == WAIT_SLOT) & smp1_boundary));
-  assign settings_take  = smp1_valid & smp1_boundary & (state == WAIT_SLOT) & ~stop & ~step2_start;
+  assign settings_take  = smp1_valid & smp1_lead & (state == WAIT_SLOT) & ~stop & ~step2_start;
 
   always_comb begin
     if (state == WAIT_SLOT) begin
