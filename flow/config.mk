@@ -96,12 +96,12 @@ export CELL_PADDING_TCL       = $(FLOW_DIR)/cell_padding.tcl
 # again with propagated clocks.
 export PRE_CTS_TCL            = $(FLOW_DIR)/cell_padding.tcl
 
-# Leaves aim at 150 ps of clock slew at the slow corner. At 180 ps, which
-# release 1.1 used, the grade's base tree reached 3.41 ns of insertion at ss
-# once routed, against the 3.5 ns limit and the plan's 3.2 ns target. On the
-# same placement 150 ps gave 3.11 ns at the tree step in place of 3.54 ns,
-# with 1,988 buffers in place of 1,627 (run record r19). Sign-off caps
-# clock-pin slew at 150 ps at the typical corner.
+# Leaves aim at 250 ps of clock slew at the slow corner. Routed trees gave
+# twice the slow corner's clock-pin slew at the typical one (98 ps at
+# typical for an aim of 200 ps, 74 ps for 150 ps), so 250 ps stays near
+# 125 ps there, under sign-off's cap of 150 ps at the typical corner. At
+# 150 ps the final revision's tree reached 3.57 ns at ss once routed and
+# extracted with the kit's max RC rules, over the 3.5 ns limit.
 #
 # The tree's cells are named. With the clock gates of the SRAMs and the
 # despreaders, the builder kept to the clkbuf family when left to choose,
@@ -114,18 +114,17 @@ CTS_CELLS = clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 buf_4 buf_6 buf_8 buf_12 buf_16
 # Leaf clusters are bounded, because unbounded ones let one changed net move
 # the whole tree (1,193 against 2,017 buffers and 0.40 ns of insertion, run
 # record r15). The 18,400 registers and clock gates stand 8,900 to 12,700 per
-# mm2 in channels A and B and the east column, where a circle of 55 to 65 um
-# holds 30 of them, and 1,100 per mm2 in the column channels beside the
-# macros (make sink-density). A diameter of 120 um, about twice the dense
-# regions' figure for the clusters' uneven shapes, lets the size of 30 bind
-# there, and binds itself in the column channels at about 13 sinks. On two
-# placements a size of 20 and a diameter of 80 um bound almost everywhere
-# (leaf fanouts of 5 to 9, 2,375 and 2,685 buffers) and moved insertion by
-# 0.47 ns, against 0.01 ns with these bounds (run record r19).
-CTS_CLUSTER_SINKS       = 30
-CTS_CLUSTER_DIAMETER_UM = 120
+# mm2 in channels A and B and the east column (make sink-density). Clusters
+# of 30 sinks within 120 um left most leaves at 8 to 12 sinks, since every
+# clock gate's registers are clustered apart, and the final revision's tree
+# 12 levels deep. At 64 sinks within 200 um the final revision's tree on the
+# same placement came 0.22 ns earlier at the tree step, and with the 250 ps
+# aim 0.51 ns earlier (3.07 against 3.58 ns at ss); the base's stayed within
+# 0.04 ns (run record r21).
+CTS_CLUSTER_SINKS       = 64
+CTS_CLUSTER_DIAMETER_UM = 200
 
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_slew 0.150 \
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_slew 0.250 \
                                 -sink_clustering_size $(CTS_CLUSTER_SINKS) \
                                 -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER_UM) \
                                 -buf_list {$(addprefix sky130_fd_sc_hd__,$(CTS_CELLS))}
