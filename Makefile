@@ -393,23 +393,37 @@ pin-check-fails:
 # hand-off views come before the sign-off, which compares the committed LEF
 # and Liberty models with them. The base comes first: the final revision's
 # floorplan check compares its macros, pins, taps and grid with the base's
-# final layout.
+# final layout, and the pin check compares both with the committed table.
+# A check that fails is listed in SIGNOFF_MISSES and the run goes on to the
+# sign-off command; the target then fails at its end.
+SIGNOFF_MISSES = $(BUILD)/signoff/misses.txt
+SIGNOFF_STEP   = $(MAKE) --no-print-directory $(1) || echo "$(1)" >> $(SIGNOFF_MISSES)
+
 signoff:
-	$(MAKE) --no-print-directory synth final REVISION=base
-	$(MAKE) --no-print-directory check-floorplan REVISION=base LAYOUT_STAGE=route
-	$(MAKE) --no-print-directory check-insertion REVISION=base INSERTION_STAGE=route
-	$(MAKE) --no-print-directory scan-shift four-state REVISION=base
-	$(MAKE) --no-print-directory power-sources picture-route REVISION=base
-	$(MAKE) --no-print-directory handoff REVISION=base
-	$(SIGNOFF) run $(BASE_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
-	$(MAKE) --no-print-directory signoff-final
+	mkdir -p $(BUILD)/signoff
+	rm -f $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory signoff-revision REVISION=base SIGNOFF_CONFIG=$(BASE_CONFIG) SIGNOFF_OUT=full
+	$(MAKE) --no-print-directory signoff-revision REVISION=final SIGNOFF_CONFIG=$(FINAL_CONFIG) SIGNOFF_OUT=final_full
+	$(call SIGNOFF_STEP,pin-check)
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "checks that failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
 
 # The final revision's part alone, on a base that is already built
 signoff-final:
-	$(MAKE) --no-print-directory synth final REVISION=final
-	$(MAKE) --no-print-directory check-floorplan REVISION=final LAYOUT_STAGE=route
-	$(MAKE) --no-print-directory check-insertion REVISION=final INSERTION_STAGE=route
-	$(MAKE) --no-print-directory scan-shift four-state REVISION=final
-	$(MAKE) --no-print-directory power-sources picture-route REVISION=final
-	$(MAKE) --no-print-directory handoff REVISION=final
-	$(SIGNOFF) run $(FINAL_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/final_full
+	mkdir -p $(BUILD)/signoff
+	rm -f $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory signoff-revision REVISION=final SIGNOFF_CONFIG=$(FINAL_CONFIG) SIGNOFF_OUT=final_full
+	$(call SIGNOFF_STEP,pin-check)
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "checks that failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
+
+.PHONY: signoff-revision
+signoff-revision:
+	$(MAKE) --no-print-directory synth final REVISION=$(REVISION)
+	$(call SIGNOFF_STEP,check-floorplan REVISION=$(REVISION) LAYOUT_STAGE=route)
+	$(call SIGNOFF_STEP,check-insertion REVISION=$(REVISION) INSERTION_STAGE=route)
+	$(call SIGNOFF_STEP,scan-shift REVISION=$(REVISION))
+	$(call SIGNOFF_STEP,four-state REVISION=$(REVISION))
+	$(call SIGNOFF_STEP,power-sources REVISION=$(REVISION))
+	$(call SIGNOFF_STEP,picture-route REVISION=$(REVISION))
+	$(MAKE) --no-print-directory handoff REVISION=$(REVISION)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_OUT) \
+	  || echo "signoff run $(SIGNOFF_CONFIG)" >> $(SIGNOFF_MISSES)
