@@ -287,13 +287,10 @@ power-sources: $(FINAL_DIR)/srch.def
 # Routed netlist against the RTL
 # ----------------------------------------------------------------------------
 
-# The routed netlist keeps the RTL's register names, so the base's is proved
-# against the RTL's reference in one step, register by register, with scan_en
-# held at 0 and the scan outputs left out of both. The final revision's
-# report FIFO reads its head at an index that can pass the last of its 18
-# entries, which the RTL leaves open and the netlist fixes, so there the
-# registers cannot pair and the open value may take any value.
-ROUTED_CLAIM = $(if $(filter final,$(REVISION)),rtl_open,rtl_paired)
+# The routed netlist keeps the RTL's register names, so each revision's is
+# proved against the RTL's reference in one step, register by register, with
+# scan_en held at 0 and the scan outputs left out of both.
+ROUTED_CLAIM = rtl_paired
 
 $(EQUIV_DIR)/final_netlist.v: $(FINAL_DIR)/srch.def
 	mkdir -p $(@D)
@@ -424,6 +421,8 @@ signoff-revision:
 	$(call SIGNOFF_STEP,four-state REVISION=$(REVISION))
 	$(call SIGNOFF_STEP,power-sources REVISION=$(REVISION))
 	$(call SIGNOFF_STEP,picture-route REVISION=$(REVISION))
+	$(call SIGNOFF_STEP,equivalence-routed REVISION=$(REVISION))
+	$(call SIGNOFF_STEP,equivalence-points REVISION=$(REVISION))
 	$(MAKE) --no-print-directory handoff REVISION=$(REVISION)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_OUT) \
 	  || echo "signoff run $(SIGNOFF_CONFIG)" >> $(SIGNOFF_MISSES)
