@@ -75,6 +75,12 @@ module srch_cfg_rx #(
   localparam logic [2:0] C_CAPTURE = 3'd3;
   localparam logic [2:0] C_PROFILE = 3'd4;
 
+  logic job_dead;
+
+  // A VERIFY or PATH can never be queued while the queue is full and nothing
+  // can give it a capture, so it is discarded with error code 7.
+  assign job_dead = ~job_space & ~cap_valid & cap_free & ~round_busy;
+
   // ==========================================================================
   // Pin registers
   // ==========================================================================
@@ -244,7 +250,7 @@ module srch_cfg_rx #(
 
   // a word on its way to the parser counts as taking its resource
   assign blocked_read    = response_valid | response_fill | pending[C_READ];
-  assign blocked_job     = ~job_space | pending[C_JOB];
+  assign blocked_job     = job_dead ? blocked_read : (~job_space | pending[C_JOB]);
   assign blocked_capture = ~cap_free | pending[C_CAPTURE];
   assign blocked_profile = prof_busy | pending[C_PROFILE];
 
@@ -425,6 +431,9 @@ module srch_cfg_rx #(
       if (parse_field_bad | word_bad) begin
         end_error = 1'b1;
         end_code  = 3'd5;
+      end else if (((parse_opcode == OP_VERIFY) | (parse_opcode == OP_PATH)) & job_dead) begin
+        end_error = 1'b1;
+        end_code  = 3'd7;
       end else begin
         end_exec = 1'b1;
       end
