@@ -69,11 +69,23 @@ module srch_cfg_rx #(
   localparam logic [7:0]  OP_PROFILE = 8'h30;
   localparam logic [16:0] FRAME_LEN  = 17'd76800;
 
+  // what a packet's tlast word takes when it reaches the parser
   localparam logic [2:0] C_NONE    = 3'd0;
   localparam logic [2:0] C_READ    = 3'd1;
   localparam logic [2:0] C_JOB     = 3'd2;
   localparam logic [2:0] C_CAPTURE = 3'd3;
   localparam logic [2:0] C_PROFILE = 3'd4;
+  localparam logic [2:0] C_ERROR   = 3'd5;
+  localparam logic [2:0] C_SEARCH  = 3'd6;
+
+  localparam logic [2:0] K_OTHER   = 3'd0;
+  localparam logic [2:0] K_WRITE   = 3'd1;
+  localparam logic [2:0] K_READ    = 3'd2;
+  localparam logic [2:0] K_CAPTURE = 3'd3;
+  localparam logic [2:0] K_JOB     = 3'd4;
+  localparam logic [2:0] K_PROFILE = 3'd5;
+
+  localparam int RESPONSE_DEPTH = 3;
 
   logic job_dead;
 
@@ -85,22 +97,25 @@ module srch_cfg_rx #(
   // Pin registers
   // ==========================================================================
 
-  // s_axis reaches nothing but these registers, which hold the word accepted
-  // in the cycle before.
+  // s_axis reaches nothing but these registers. They also load a refused word
+  // (rx_held), so that its tlast is seen before it is accepted.
   logic        rx_valid;
+  logic        rx_held;
   logic [31:0] rx_data;
   logic        rx_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_valid <= 1'b0;
+      rx_held  <= 1'b0;
     end else begin
       rx_valid <= s_axis_tvalid & s_axis_tready;
+      rx_held  <= s_axis_tvalid & ~s_axis_tready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s_axis_tready) begin
+    if (s_axis_tvalid) begin
       rx_data <= s_axis_tdata;
       rx_last <= s_axis_tlast;
     end
@@ -123,17 +138,16 @@ module srch_cfg_rx #(
   logic        in_valid;
   logic [31:0] in_data;
   logic        in_last;
+  logic [2:0]  in_class;
   logic        in_take;
   logic        stall;
   logic        room_next;
-
-  logic       track_in_packet;
-  logic [2:0] track_class;
-  logic       track_path_first;
+  logic [2:0]  rx_class;
 
   assign in_valid           = (buffer_count != 3'd0);
   assign in_data            = buffer_data[0];
   assign in_last            = buffer_last[0];
+  assign in_class           = buffer_class[0];
   assign in_take            = in_valid & ~stall;
   assign buffer_count_after = buffer_count - 3'(in_take);
   assign buffer_count_next  = buffer_count_after + 3'(rx_valid);
@@ -149,7 +163,7 @@ module srch_cfg_rx #(
     end
   end
 
-  // each word carries the class that the boundary gave it
+  // each word carries the class of its end
   always_ff @(posedge clk) begin
     for (int e = 0; e < BUFFER_DEPTH - 1; e++) begin
       if (in_take) begin
@@ -162,133 +176,244 @@ module srch_cfg_rx #(
       if (rx_valid & (buffer_count_after == 3'(e))) begin
         buffer_data[e]  <= rx_data;
         buffer_last[e]  <= rx_last;
-        buffer_class[e] <= track_class;
+        buffer_class[e] <= rx_class;
       end
     end
   end
 
   // ==========================================================================
-  // Ready prediction
+  // Packet tracker
   // ==========================================================================
 
-  // The boundary tracks which word is the last stated word of a packet whose
-  // action can block, so that s_axis_tready is already low when that word
-  // arrives. It decodes the word in the pin registers, so the word at the
-  // pins may already be the one after it. When that word can be a header,
-  // tready therefore drops for one cycle while any of the resources is taken.
-  // The parser still stalls on any word whose action it cannot take, which
-  // covers the races that prediction misses.
-  logic       track_in_packet_next;
-  logic [2:0] track_class_next;
-  logic       track_path_first_next;
-  logic [7:0] arrive_opcode;
-  logic [7:0] arrive_length;
-  logic [7:0] pending;
-  logic       blocked_read;
-  logic       blocked_job;
-  logic       blocked_capture;
-  logic       blocked_profile;
-  logic       class_blocked;
-  logic       after_blocked;
-  logic       response_valid;
-  logic       response_fill;
+  // The tracker repeats the parser's checks on the word in the pin registers,
+  // so that each packet end is classed by what it takes before it is accepted.
+  logic       track_in_packet;
+  logic       track_ok;
+  logic       track_first;
+  logic [7:0] track_left;
+  logic [2:0] track_kind;
 
-  assign arrive_opcode = rx_data[31:24];
-  assign arrive_length = rx_data[23:16];
+  logic       next_in_packet;
+  logic       next_ok;
+  logic       next_first;
+  logic [7:0] next_left;
+  logic [2:0] next_kind;
 
-  always_comb begin
-    track_in_packet_next  = track_in_packet;
-    track_class_next      = track_class;
-    track_path_first_next = track_path_first;
-    if (rx_valid) begin
-      if (~track_in_packet) begin
-        track_in_packet_next  = ~rx_last;
-        track_class_next      = C_NONE;
-        track_path_first_next = 1'b0;
-        if (~rx_last & (arrive_length == 8'd1)) begin
-          case (arrive_opcode)
-            OP_READ: begin
-              track_class_next = C_READ;
-            end
-            OP_VERIFY: begin
-              track_class_next = C_JOB;
-            end
-            OP_CAPTURE: begin
-              track_class_next = C_CAPTURE;
-            end
-            OP_PROFILE: begin
-              track_class_next = C_PROFILE;
-            end
-            default: begin
-              track_class_next = C_NONE;
-            end
-          endcase
-        end
-        if (~rx_last & (arrive_length == 8'd2) & (arrive_opcode == OP_PATH)) begin
-          track_path_first_next = 1'b1;
-        end
-      end else begin
-        track_in_packet_next  = ~rx_last;
-        track_class_next      = (~rx_last & track_path_first) ? C_JOB : C_NONE;
-        track_path_first_next = 1'b0;
-      end
-    end
-  end
+  logic [7:0] rx_opcode;
+  logic [7:0] rx_length;
+  logic [2:0] rx_kind;
+  logic       rx_header_ok;
+  logic       rx_timing_bad;
+  logic       rx_address_bad;
+  logic       rx_at_stated;
+  logic [6:0] pending_buffer;
 
-  // classes of the words in the pin registers and the buffer
-  always_comb begin
-    pending = '0;
-    if (rx_valid) begin
-      pending[track_class] = 1'b1;
-    end
-    for (int e = 0; e < BUFFER_DEPTH; e++) begin
-      if (buffer_count > 3'(e)) begin
-        pending[buffer_class[e]] = 1'b1;
-      end
-    end
-  end
-
-  // a word on its way to the parser counts as taking its resource
-  assign blocked_read    = response_valid | response_fill | pending[C_READ];
-  assign blocked_job     = job_dead ? blocked_read : (~job_space | pending[C_JOB]);
-  assign blocked_capture = ~cap_free | pending[C_CAPTURE];
-  assign blocked_profile = prof_busy | pending[C_PROFILE];
+  assign rx_opcode      = rx_data[31:24];
+  assign rx_length      = rx_data[23:16];
+  assign rx_timing_bad  = (rx_data[16:0] >= FRAME_LEN);
+  assign rx_at_stated   = (track_left == 8'd1);
+  assign rx_address_bad = track_first & (track_kind == K_WRITE)
+                        & (({1'b0, rx_data[7:0]} + {1'b0, track_left}) > 9'd17);
 
   always_comb begin
-    case (track_class_next)
-      C_READ: begin
-        class_blocked = blocked_read;
+    rx_kind      = K_OTHER;
+    rx_header_ok = 1'b0;
+    case (rx_opcode)
+      OP_WRITE: begin
+        rx_kind      = K_WRITE;
+        rx_header_ok = (rx_length >= 8'd2) & (rx_length <= 8'd17);
       end
-      C_JOB: begin
-        class_blocked = blocked_job;
+      OP_READ: begin
+        rx_kind      = K_READ;
+        rx_header_ok = (rx_length == 8'd1);
       end
-      C_CAPTURE: begin
-        class_blocked = blocked_capture;
+      OP_CAPTURE: begin
+        rx_kind      = K_CAPTURE;
+        rx_header_ok = (rx_length == 8'd1);
       end
-      C_PROFILE: begin
-        class_blocked = blocked_profile;
+      OP_VERIFY: begin
+        rx_kind      = K_JOB;
+        rx_header_ok = (rx_length == 8'd1);
+      end
+      OP_PATH: begin
+        rx_kind      = K_JOB;
+        rx_header_ok = (rx_length == 8'd2);
+      end
+      OP_PROFILE: begin
+        rx_kind      = K_PROFILE;
+        rx_header_ok = (rx_length == 8'd1);
+      end
+      OP_SEARCH, OP_ABORT: begin
+        rx_header_ok = (rx_length == 8'd0);
       end
       default: begin
-        class_blocked = 1'b0;
+        rx_header_ok = 1'b0;
       end
     endcase
   end
 
-  // the word after the next, if the next is accepted in this cycle
-  assign after_blocked = ~track_in_packet_next ? (blocked_read | blocked_job | blocked_capture | blocked_profile)
-                                               : (track_path_first_next & blocked_job);
+  // class of the word in the pin registers and the state after it
+  always_comb begin
+    rx_class = C_NONE;
+    if (~track_in_packet) begin
+      next_in_packet = ~rx_last;
+      next_ok        = rx_header_ok & (rx_length != 8'd0);
+      next_first     = 1'b1;
+      next_left      = rx_length;
+      next_kind      = rx_kind;
+      if (rx_last) begin
+        if (rx_header_ok & (rx_opcode == OP_ABORT)) begin
+          rx_class = C_NONE;
+        end else if (rx_header_ok & (rx_opcode == OP_SEARCH) & ~round_busy & ~pending_buffer[C_SEARCH]) begin
+          rx_class = C_SEARCH;
+        end else begin
+          rx_class = C_ERROR;
+        end
+      end
+    end else begin
+      next_in_packet = ~rx_last;
+      next_ok        = track_ok & ~rx_address_bad & ~(rx_at_stated & ~rx_last);
+      next_first     = 1'b0;
+      next_left      = track_left - 8'(track_left != 8'd0);
+      next_kind      = track_kind;
+      if (rx_last) begin
+        if (~track_ok | ~rx_at_stated) begin
+          rx_class = C_ERROR;
+        end else begin
+          case (track_kind)
+            K_WRITE: begin
+              rx_class = C_NONE;
+            end
+            K_READ: begin
+              rx_class = C_READ;
+            end
+            K_CAPTURE: begin
+              rx_class = rx_timing_bad ? C_ERROR : C_CAPTURE;
+            end
+            K_JOB: begin
+              rx_class = (rx_timing_bad | job_dead) ? C_ERROR : C_JOB;
+            end
+            K_PROFILE: begin
+              rx_class = C_PROFILE;
+            end
+            default: begin
+              rx_class = C_ERROR;
+            end
+          endcase
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      track_in_packet  <= 1'b0;
-      track_class      <= C_NONE;
-      track_path_first <= 1'b0;
-      s_axis_tready    <= 1'b0;
+      track_in_packet <= 1'b0;
+      track_ok        <= 1'b0;
+      track_first     <= 1'b0;
+      track_left      <= '0;
+      track_kind      <= K_OTHER;
+    end else if (rx_valid) begin
+      track_in_packet <= next_in_packet;
+      track_ok        <= next_ok;
+      track_first     <= next_first;
+      track_left      <= next_left;
+      track_kind      <= next_kind;
+    end
+  end
+
+  // ==========================================================================
+  // Ready
+  // ==========================================================================
+
+  // tready is set a word behind the pins, so the word accepted now and the
+  // one after it arrive unseen. They are accepted only if any packet end among
+  // them can be taken. Otherwise the next word is refused once, classed in the
+  // pin registers and then taken, unless it ends a packet that must wait.
+  logic       rx_in_flight;
+  logic       peek;
+  logic       two_unseen;
+  logic [6:0] pending;
+  logic [6:0] blocked;
+  logic [3:0] reports_flight;
+  logic [3:0] reports_owed;
+  logic [1:0] response_queued;
+  logic       seen_in_packet;
+  logic       seen_ok;
+  logic [7:0] seen_left;
+  logic [2:0] seen_kind;
+  logic [2:0] first_class;
+  logic [2:0] second_class;
+  logic       second_any;
+  logic       blind_ok;
+  logic       peek_ok;
+
+  function automatic logic [2:0] kind_class(input logic [2:0] kind);
+    case (kind)
+      K_READ:    return C_READ;
+      K_CAPTURE: return C_CAPTURE;
+      K_JOB:     return C_JOB;
+      K_PROFILE: return C_PROFILE;
+      default:   return C_NONE;
+    endcase
+  endfunction
+
+  // a refused word counts as in flight in the cycle that takes it
+  assign rx_in_flight = rx_valid | (rx_held & s_axis_tready);
+  assign peek         = rx_held & ~s_axis_tready;
+  assign two_unseen   = s_axis_tready & ~rx_held;
+
+  // packet ends in the buffer and in flight
+  always_comb begin
+    pending_buffer = '0;
+    reports_flight = '0;
+    for (int e = 0; e < BUFFER_DEPTH; e++) begin
+      if (buffer_count > 3'(e)) begin
+        pending_buffer[buffer_class[e]] = 1'b1;
+        reports_flight = reports_flight + 4'((buffer_class[e] == C_ERROR) | (buffer_class[e] == C_READ));
+      end
+    end
+    pending = pending_buffer;
+    if (rx_in_flight) begin
+      pending[rx_class] = 1'b1;
+      reports_flight    = reports_flight + 4'((rx_class == C_ERROR) | (rx_class == C_READ));
+    end
+  end
+
+  assign reports_owed = reports_flight + 4'(response_queued);
+
+  // A READ needs an empty response queue for its snapshot. A job end is an
+  // ERROR while the job cannot be queued.
+  always_comb begin
+    blocked            = '0;
+    blocked[C_READ]    = (reports_owed != 4'd0);
+    blocked[C_JOB]     = ~job_dead & (~job_space | pending[C_JOB]);
+    blocked[C_CAPTURE] = ~cap_free | pending[C_CAPTURE];
+    blocked[C_PROFILE] = prof_busy | pending[C_PROFILE];
+    blocked[C_ERROR]   = (reports_owed >= 4'(RESPONSE_DEPTH));
+  end
+
+  // packet state that the unseen words follow
+  assign seen_in_packet = rx_in_flight ? next_in_packet : track_in_packet;
+  assign seen_ok        = rx_in_flight ? next_ok        : track_ok;
+  assign seen_left      = rx_in_flight ? next_left      : track_left;
+  assign seen_kind      = rx_in_flight ? next_kind      : track_kind;
+
+  // ends that the unseen words can be, a header's next word any one-word payload
+  assign first_class  = (seen_in_packet & seen_ok & (seen_left == 8'd1)) ? kind_class(seen_kind) : C_NONE;
+  assign second_class = (seen_in_packet & seen_ok & (seen_left == 8'd2)) ? kind_class(seen_kind) : C_NONE;
+  assign second_any   = ~seen_in_packet;
+
+  // every unseen word can also end a malformed packet and take a response entry
+  assign blind_ok = ((reports_owed + 4'(two_unseen)) < 4'(RESPONSE_DEPTH))
+                  & ~blocked[first_class]
+                  & ~(two_unseen & (second_any ? (|blocked[C_PROFILE:C_READ]) : blocked[second_class]));
+  assign peek_ok  = ~blocked[rx_class];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_axis_tready <= 1'b0;
     end else begin
-      track_in_packet  <= track_in_packet_next;
-      track_class      <= track_class_next;
-      track_path_first <= track_path_first_next;
-      s_axis_tready    <= room_next & ~class_blocked & ~(s_axis_tready & after_blocked);
+      s_axis_tready <= room_next & (peek ? peek_ok : blind_ok);
     end
   end
 
@@ -440,15 +565,14 @@ module srch_cfg_rx #(
     end
   end
 
-  assign end_packet    = end_error | end_exec;
-  assign response_fill = in_take & (end_error | response_read);
+  assign end_packet = end_error | end_exec;
 
   // actions that wait hold the word at the parser
   always_comb begin
     exec_ok = 1'b1;
     case (parse_in_packet ? parse_opcode : header_opcode)
       OP_READ: begin
-        exec_ok = ~response_valid;
+        exec_ok = (response_queued == 2'd0);
       end
       OP_CAPTURE: begin
         exec_ok = cap_free;
@@ -465,7 +589,7 @@ module srch_cfg_rx #(
     endcase
   end
 
-  assign stall = in_valid & ((end_error & response_valid) | (end_exec & ~exec_ok));
+  assign stall = in_valid & ((end_error & (response_queued == 2'(RESPONSE_DEPTH))) | (end_exec & ~exec_ok));
 
   assign cmd_search    = in_take & end_exec & ~parse_in_packet & (header_opcode == OP_SEARCH);
   assign cmd_abort     = in_take & end_exec & ~parse_in_packet & (header_opcode == OP_ABORT);
@@ -485,8 +609,12 @@ module srch_cfg_rx #(
   assign prof_slot  = in_data[3:0];
   assign prof_tag   = parse_tag;
 
-  // from the cycle in which a job's last word can be accepted until it is queued
-  assign cfg_job_claim = (track_in_packet_next & ((track_class_next == C_JOB) | track_path_first_next))
+  // From the cycle before a job's last word can be accepted until it is
+  // queued, so that the search round leaves the last entry to it. Behind a
+  // header that word can be any packet's second word.
+  assign cfg_job_claim = (first_class == C_JOB)
+                       | (two_unseen & ((second_class == C_JOB) | (second_any & round_busy)))
+                       | (peek & (rx_class == C_JOB))
                        | pending[C_JOB];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -707,12 +835,20 @@ module srch_cfg_rx #(
   // Responses
   // ==========================================================================
 
+  logic        response_valid;
   logic        response_error;
   logic [15:0] response_tag;
   logic [2:0]  response_code;
   logic [7:0]  response_opcode;
   logic [3:0]  response_addr;
   logic [4:0]  response_count;
+  logic        response_pop;
+  logic [1:0]  response_slot;
+  logic [15:0] spare_tag    [RESPONSE_DEPTH - 1];
+  logic [2:0]  spare_code   [RESPONSE_DEPTH - 1];
+  logic [7:0]  spare_opcode [RESPONSE_DEPTH - 1];
+  logic [15:0] error_tag;
+  logic [7:0]  error_opcode;
   logic        status_pending;
   logic [4:0]  out_index;
   logic        out_status_q;
@@ -721,30 +857,63 @@ module srch_cfg_rx #(
   logic [3:0]  read_addr;
   logic [31:0] read_word;
 
+  // Entry 0 is sent next. Entries behind it hold ERROR reports only, because
+  // a READ waits for an empty queue, which its single snapshot needs.
+  assign response_valid = (response_queued != 2'd0);
+  assign response_pop   = cfg_rpt_take & cfg_rpt_last & ~out_status;
+  assign response_slot  = response_queued - 2'(response_pop);
+  assign error_tag      = parse_in_packet ? parse_tag : in_data[15:0];
+  assign error_opcode   = parse_in_packet ? parse_opcode : header_opcode;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      response_valid  <= 1'b0;
+      response_queued <= '0;
       response_error  <= 1'b0;
       response_tag    <= '0;
       response_code   <= '0;
       response_opcode <= '0;
       response_addr   <= '0;
       response_count  <= '0;
+      for (int e = 0; e < RESPONSE_DEPTH - 1; e++) begin
+        spare_tag[e]    <= '0;
+        spare_code[e]   <= '0;
+        spare_opcode[e] <= '0;
+      end
     end else begin
-      if (in_take & end_error) begin
-        response_valid  <= 1'b1;
+      response_queued <= response_slot + 2'((in_take & end_error) | response_read);
+
+      // move up behind the entry sent
+      if (response_pop) begin
         response_error  <= 1'b1;
-        response_tag    <= parse_in_packet ? parse_tag : in_data[15:0];
-        response_code   <= end_code;
-        response_opcode <= parse_in_packet ? parse_opcode : header_opcode;
+        response_tag    <= spare_tag[0];
+        response_code   <= spare_code[0];
+        response_opcode <= spare_opcode[0];
+        for (int e = 0; e < RESPONSE_DEPTH - 2; e++) begin
+          spare_tag[e]    <= spare_tag[e + 1];
+          spare_code[e]   <= spare_code[e + 1];
+          spare_opcode[e] <= spare_opcode[e + 1];
+        end
+      end
+
+      if (in_take & end_error) begin
+        if (response_slot == 2'd0) begin
+          response_error  <= 1'b1;
+          response_tag    <= error_tag;
+          response_code   <= end_code;
+          response_opcode <= error_opcode;
+        end
+        for (int e = 0; e < RESPONSE_DEPTH - 1; e++) begin
+          if (response_slot == 2'(e + 1)) begin
+            spare_tag[e]    <= error_tag;
+            spare_code[e]   <= end_code;
+            spare_opcode[e] <= error_opcode;
+          end
+        end
       end else if (response_read) begin
-        response_valid <= 1'b1;
         response_error <= 1'b0;
         response_tag   <= parse_tag;
         response_addr  <= in_data[3:0];
         response_count <= in_data[12:8];
-      end else if (cfg_rpt_take & cfg_rpt_last & ~out_status) begin
-        response_valid <= 1'b0;
       end
     end
   end

@@ -145,8 +145,8 @@ EDITS = {
     },
     "ready_with_room": {
         "file": "srch_cfg_rx.sv",
-        "old": "s_axis_tready    <= room_next & ~class_blocked & ~(s_axis_tready & after_blocked);",
-        "new": "s_axis_tready    <= ~class_blocked & ~(s_axis_tready & after_blocked);",
+        "old": "s_axis_tready <= room_next & (peek ? peek_ok : blind_ok);",
+        "new": "s_axis_tready <= (peek ? peek_ok : blind_ok);",
         "case": "config",
         "change": "s_axis_tready without room_next",
     },
