@@ -109,7 +109,7 @@ index 5e58313..01eedc5 100644
      .dw_valid       (dw_valid),
      .dw_data        (dw_data),
 diff --git a/rtl/srch_cfg_rx.sv b/rtl/srch_cfg_rx.sv
-index 643c042..ece9834 100644
+index 85f3f50..55bce75 100644
 --- a/rtl/srch_cfg_rx.sv
 +++ b/rtl/srch_cfg_rx.sv
 @@ -42,6 +42,7 @@ module srch_cfg_rx #(

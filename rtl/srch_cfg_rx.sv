@@ -1008,4 +1008,9 @@ module srch_cfg_rx #(
   ready_with_room:     assert property (@(posedge clk) disable iff (!rst_n)
                                         !(s_axis_tready & ((buffer_count + 3'(rx_valid)) > 3'd2)));
 
+  // A search round's capture request can still take the capture from a
+  // CAPTURE that was accepted.
+  parser_never_waits:  assert property (@(posedge clk) disable iff (!rst_n)
+                                        !(stall & (in_class != C_CAPTURE)));
+
 endmodule
