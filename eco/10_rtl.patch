@@ -109,7 +109,7 @@ index 5e58313..01eedc5 100644
      .dw_valid       (dw_valid),
      .dw_data        (dw_data),
 diff --git a/rtl/srch_cfg_rx.sv b/rtl/srch_cfg_rx.sv
-index 85f3f50..55bce75 100644
+index 8fbe7c4..9b8937c 100644
 --- a/rtl/srch_cfg_rx.sv
 +++ b/rtl/srch_cfg_rx.sv
 @@ -42,6 +42,7 @@ module srch_cfg_rx #(
@@ -128,7 +128,7 @@ index 85f3f50..55bce75 100644
  
    // what a packet's tlast word takes when it reaches the parser
    localparam logic [2:0] C_NONE    = 3'd0;
-@@ -671,7 +673,7 @@ module srch_cfg_rx #(
+@@ -670,7 +672,7 @@ module srch_cfg_rx #(
  
    logic [13:0] stage_psc;
    logic [7:0]  stage_ssc;
@@ -137,7 +137,7 @@ index 85f3f50..55bce75 100644
    logic [19:0] stage_path;
    logic [1:0]  stage_clear;
    logic [3:0]  stage_slot;
-@@ -718,7 +720,7 @@ module srch_cfg_rx #(
+@@ -717,7 +719,7 @@ module srch_cfg_rx #(
              stage_written[3] <= 1'b1;
            end
            4'h4: begin
@@ -146,7 +146,7 @@ index 85f3f50..55bce75 100644
              stage_written[4] <= 1'b1;
            end
            4'h5: begin
-@@ -750,6 +752,7 @@ module srch_cfg_rx #(
+@@ -749,6 +751,7 @@ module srch_cfg_rx #(
        ssc_frames    <= 4'd1;
        ssc_shift     <= 4'd7;
        ver_thr       <= 8'h40;
@@ -154,7 +154,7 @@ index 85f3f50..55bce75 100644
        prf_shift     <= 3'd4;
        path_thr      <= 8'h60;
        ps_pre        <= 8'h20;
-@@ -771,7 +774,8 @@ module srch_cfg_rx #(
+@@ -770,7 +773,8 @@ module srch_cfg_rx #(
          ssc_shift  <= stage_ssc[7:4];
        end
        if (commit & stage_written[4]) begin
@@ -164,7 +164,7 @@ index 85f3f50..55bce75 100644
        end
        if (commit & stage_written[5]) begin
          prf_shift <= stage_path[2:0];
-@@ -808,7 +812,7 @@ module srch_cfg_rx #(
+@@ -807,7 +811,7 @@ module srch_cfg_rx #(
    logic        snapshot_gclk;
    logic [13:0] snapshot_psc;
    logic [7:0]  snapshot_ssc;
@@ -173,7 +173,7 @@ index 85f3f50..55bce75 100644
    logic [19:0] snapshot_path;
    logic [3:0]  snapshot_status;
    logic [3:0]  snapshot_slot;
-@@ -824,7 +828,7 @@ module srch_cfg_rx #(
+@@ -823,7 +827,7 @@ module srch_cfg_rx #(
    always_ff @(posedge snapshot_gclk) begin
      snapshot_psc    <= {psc_excl, psc_shift, psc_slots};
      snapshot_ssc    <= {ssc_shift, ssc_frames};
@@ -182,7 +182,7 @@ index 85f3f50..55bce75 100644
      snapshot_path   <= {auto_path, ps_pre, path_thr, prf_shift};
      snapshot_status <= status_bits;
      snapshot_slot   <= slot;
-@@ -928,7 +932,7 @@ module srch_cfg_rx #(
+@@ -927,7 +931,7 @@ module srch_cfg_rx #(
          read_word = 32'h53524348;
        end
        4'h1: begin
@@ -191,7 +191,7 @@ index 85f3f50..55bce75 100644
        end
        4'h2: begin
          read_word = {10'd0, snapshot_psc[13:8], 4'd0, snapshot_psc[7:4], 4'd0, snapshot_psc[3:0]};
-@@ -937,7 +941,7 @@ module srch_cfg_rx #(
+@@ -936,7 +940,7 @@ module srch_cfg_rx #(
          read_word = {20'd0, snapshot_ssc[7:4], 4'd0, snapshot_ssc[3:0]};
        end
        4'h4: begin

@@ -114,11 +114,10 @@ module srch_cfg_rx #(
     end
   end
 
+  // loaded every cycle, so that s_axis_tvalid drives no enable
   always_ff @(posedge clk) begin
-    if (s_axis_tvalid) begin
-      rx_data <= s_axis_tdata;
-      rx_last <= s_axis_tlast;
-    end
+    rx_data <= s_axis_tdata;
+    rx_last <= s_axis_tlast;
   end
 
   // ==========================================================================
