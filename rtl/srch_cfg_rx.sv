@@ -573,8 +573,11 @@ module srch_cfg_rx #(
       OP_READ: begin
         exec_ok = (response_queued == 2'd0);
       end
+      // An accepted CAPTURE found no capture pending or running, so only a
+      // round can have claimed the capture since. The host capture is then
+      // pending behind the round's, and the parser never waits.
       OP_CAPTURE: begin
-        exec_ok = cap_free;
+        exec_ok = 1'b1;
       end
       OP_VERIFY, OP_PATH: begin
         exec_ok = job_space;
@@ -1007,9 +1010,6 @@ module srch_cfg_rx #(
   ready_with_room:     assert property (@(posedge clk) disable iff (!rst_n)
                                         !(s_axis_tready & ((buffer_count + 3'(rx_valid)) > 3'd2)));
 
-  // A search round's capture request can still take the capture from a
-  // CAPTURE that was accepted.
-  parser_never_waits:  assert property (@(posedge clk) disable iff (!rst_n)
-                                        !(stall & (in_class != C_CAPTURE)));
+  parser_never_waits:  assert property (@(posedge clk) disable iff (!rst_n) !stall);
 
 endmodule
