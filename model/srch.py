@@ -102,7 +102,7 @@ class Corner:
 def corners(desp_per_gen, smp=SMP, clk=CLK):
     early = Corner("early", sample_latency=3, packet_latency=clk, accept_latency=2, dispatch_latency=1,
                    pass_extra=0, verify_total=0, path_total=0, pick=2560, decode=115200, capture_latency=1,
-                   report_latency=1, restart_latency=3, release_latency=2, fifo_depth=8, config_depth=2)
+                   report_latency=1, restart_latency=3, release_latency=2, fifo_depth=8, config_depth=3)
     late = Corner("late", sample_latency=12, packet_latency=2 * smp, accept_latency=3, dispatch_latency=8,
                   pass_extra=8, verify_total=2300, path_total=4500 * 8 // desp_per_gen, pick=5200,
                   decode=120000, capture_latency=8, report_latency=4, restart_latency=6, release_latency=4,
