@@ -245,22 +245,48 @@ changes no register.
 3.2 Back-pressure
 -----------------
 
-s_axis_tready is low while a packet's action cannot be taken: a VERIFY or PATH
-with the job queue full, a CAPTURE while another capture is pending, or any
-packet whose report cannot yet be queued. The packet is then held on its last
-word until the action is taken. Words of a packet before its last are always
-accepted, the word after a header at most one cycle late.
+s_axis_tready is low while a packet's action or report cannot be taken, and
+the packet is then held on its tlast word until it can. A response is owed
+while it waits to be sent or while the tlast word of a packet that sends one
+(an ERROR or a REG_DATA) is on its way to the parser. The table below gives
+when each kind of packet end is held.
 
-The link decodes each packet from the word in its pin registers, one word
-behind the pins, so the word after a header can reach the pins before the
-header is decoded. While the job queue is full, a capture is pending or
-running, a PROFILE report is in progress or a configuration response waits,
-and while a packet that needs one of these is on its way to the parser,
-s_axis_tready is therefore low in the cycle after each cycle in which a header
-can be accepted. A word that is already in srch when its action becomes
-blocked, for example because a search round takes the last queue entry in the
-same cycle, waits in the input buffer instead. s_axis_tready is low while the
-buffer lacks a place for each word that can still arrive.
+=========================== ==================================================
+Packet end                  Held while
+=========================== ==================================================
+Malformed (codes 1 to 7)    Three responses are owed
+READ                        Any response is owed
+VERIFY or PATH              The job queue is full, or the last word of another
+                            VERIFY or PATH is on its way to the parser
+CAPTURE                     A capture is pending or running
+PROFILE                     A PROFILE report is in progress
+WRITE, SEARCH, ABORT        Never
+=========================== ==================================================
+
+A word without tlast is accepted at the latest in the third cycle in which it
+is offered. The link decodes each packet from the word in its pin registers,
+one word behind the pins, so it takes a word that it has not yet decoded only
+if every packet end that the word could be can be taken. Otherwise it refuses
+the word once and decides from the pin registers. The table below gives the
+causes of a refused word without tlast and how late it is accepted.
+
+=================================== ============================== ==========
+Cause                               Word                           Cycles late
+=================================== ============================== ==========
+A READ, job, capture or PROFILE end The word after a header        1
+is blocked
+The packet's last word by its       That word, without tlast       2
+length would meet a blocked end
+Two responses owed                  The word after each word taken 1
+                                    undecoded
+Three responses owed                Every word                     2
+=================================== ============================== ==========
+
+During a search round the link keeps the last job-queue entry free for a
+VERIFY or PATH whose last word may come next, so the round's eighth job can
+wait for a dwell to leave the queue. A CAPTURE accepted in the cycle before a
+search round requests its own capture is pending behind the round's
+(section 5).
 
 4 Registers
 ===========
