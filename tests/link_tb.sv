@@ -181,17 +181,16 @@ module link_tb;
   int          packet_words = 0;
   bit          job_on_way = 1'b0;
 
-  // A header and the word after it may each wait one cycle, because the
-  // link decodes a header one word behind the pins. The last word of a
+  // A word without tlast may wait two cycles, because the link decodes each
+  // word one behind the pins and refuses a word once where the packet end
+  // that it could be is blocked or responses are owed. The last word of a
   // VERIFY or PATH may wait two while the last word of the job before it is
-  // still on its way to the parser. Any other word without tlast is taken at
-  // once, and a last word may wait as long as its action or report must.
-  function automatic int word_limit(int word, bit last, bit is_job);
+  // still on its way to the parser, and any other last word as long as its
+  // action or report must.
+  function automatic int word_limit(bit last, bit is_job);
     if (last)
       return (is_job && job_on_way) ? 2 : -1;
-    if (word <= 1)
-      return 1;
-    return 0;
+    return 2;
   endfunction
 
   // Words are driven and tready is read at the falling edge, half a period
@@ -222,7 +221,7 @@ module link_tb;
         @(negedge clk);
       end
       @(negedge clk);
-      send_limit = word_limit(send_word, send_last, send_job);
+      send_limit = word_limit(send_last, send_job);
       if (verbose)
         $display("%0.3f ns: %s word %0d taken after %0d cycles", $realtime, name, send_word, send_waited);
       if (send_limit >= 0 && (check_last || !send_last) && send_waited > send_limit)
