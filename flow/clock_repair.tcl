@@ -2,6 +2,8 @@
 # clock_repair.tcl : constraints on the built tree, then repair
 # ============================================================================
 
+source $::env(TREE_CHOICE_TCL)
+
 # The flow has dropped SDC_FILE by this step, so the constraints come by a
 # name of the project's own.
 set ::clock_tree_built 1

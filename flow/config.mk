@@ -124,10 +124,18 @@ CTS_CELLS = clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 buf_4 buf_6 buf_8 buf_12 buf_16
 CTS_CLUSTER_SINKS       = 64
 CTS_CLUSTER_DIAMETER_UM = 200
 
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_slew 0.250 \
-                                -sink_clustering_size $(CTS_CLUSTER_SINKS) \
-                                -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER_UM) \
+export CTS_TREE_ARGS          = -sink_clustering_enable -repair_clock_nets \
                                 -buf_list {$(addprefix sky130_fd_sc_hd__,$(CTS_CELLS))}
+export CTS_ARGS               = $(CTS_TREE_ARGS) -max_slew 0.250 \
+                                -sink_clustering_size $(CTS_CLUSTER_SINKS) \
+                                -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER_UM)
+
+# The tree is built again, in this order, while its latest arrival at ss
+# with placement wires exceeds 3.1 ns (flow/tree_choice.tcl): slew aim,
+# cluster size and diameter of each build.
+export TREE_CHOICE_TCL        = $(FLOW_DIR)/tree_choice.tcl
+export CTS_LATEST_NS          = 3.1
+export CTS_RETRIES            = {0.225 64 200} {0.200 64 200} {0.250 30 120} {0.200 30 120}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/clock_repair.tcl
 export FUNC_SDC_FILE          = $(SRCH_ROOT)/constraints/srch_func.sdc
@@ -136,11 +144,12 @@ export FUNC_SDC_FILE          = $(SRCH_ROOT)/constraints/srch_func.sdc
 # slow one without.
 export HOLD_SLACK_MARGIN      = 0.15
 
-# Slew is repaired with 30% in hand, because antenna diodes and detailed
-# routing add load after the last repair. Without it, one scheduler gate's
-# enable net of release 1.1 reached 0.861 ns against 0.75 ns at the slow
-# corner (run record r13).
-export SLEW_MARGIN            = 30
+# Slew is repaired with 15% in hand, because antenna diodes and detailed
+# routing add load after the last repair. The slew stage on the routed
+# database (flow/slew_eco.tcl) sizes up what still passes 0.625 ns there. At
+# 30% the placement's repair inserted 5,289 buffers in the final revision,
+# at 15% 4,185, which is 0.4% of utilization (run record r21).
+export SLEW_MARGIN            = 15
 
 # ----------------------------------------------------------------------------
 # Routing

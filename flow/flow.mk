@@ -158,7 +158,7 @@ FLOOR_SCRIPTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/macr
   $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/tapcell.tcl $(FLOW_DIR)/pdn.tcl
 FLOOR_START   =
 PLACE_SCRIPTS = $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/cell_padding.tcl $(FLOW_DIR)/placement_seed.tcl
-CTS_SCRIPTS   = $(FLOW_DIR)/clock_repair.tcl $(FUNC_SDC)
+CTS_SCRIPTS   = $(FLOW_DIR)/clock_repair.tcl $(FLOW_DIR)/tree_choice.tcl $(FUNC_SDC)
 GRT_SCRIPTS   = $(FLOW_DIR)/route_layers.tcl $(FLOW_DIR)/antenna_repair.tcl
 
 # The final revision's floorplan is the base's, read from DEFs of the base's
