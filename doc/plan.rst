@@ -496,7 +496,8 @@ libraries' own aim of 163 ps the builder made 2,745 buffers in up to 15 levels,
 and the routed insertion reached 3.26 ns (run r08). At 180 ps it made 1,570
 buffers in 10 to 13 levels. Sign-off caps the clock-pin slew at 150 ps at the
 typical corner, where slews are about 1.6 times shorter than at the slow one.
-The 90 MHz grade aims at 150 ps (section 14.3).
+The 90 MHz grade aims at 250 ps and builds the tree again while it is late
+(section 14.3).
 The table below gives the insertion delay of the routed trees with extracted
 wires (runs r11 and f01). The base's tree varied between layouts. After the
 scheduler change its first layout reached 3.171 ns with 2,055 buffers in up
@@ -1086,13 +1087,18 @@ flow's repair buffers. In the grade's routed base that path keeps +1.36 ns,
 smp_rst_n to the read side's synchronizer +2.14 ns, the restart
 synchronizer +1.46 ns and the FIFO words +7.44 ns at ss (run r20).
 
-The configuration link takes each word into pin registers, which nothing
-but their load enable reads, and from there into a three-word buffer whose
-head the parser reads. The packet tracker decodes the pin registers, a word
-behind the port, so s_axis_tready also falls for one cycle after a header
-could have been accepted while a resource is taken. The last word's action
-comes two cycles after its acceptance in place of one, and a WRITE takes
-effect after four (interface section 1.4). The report link keeps its output
+The configuration link loads each offered word into pin registers, which
+reach no other logic, and from there into a three-word buffer whose head
+the parser reads. The packet tracker repeats the parser's checks on the word
+in the pin registers, a word behind the port, so that each packet's tlast
+word is known, before it is accepted, to take a response entry, a job entry,
+the capture, the PROFILE reader or nothing. A word that the tracker has not
+yet decoded is accepted only if every packet end that it could be can be
+taken, and is otherwise refused once, so a word without tlast waits at most
+two cycles and the parser never waits. The response queue holds the head
+and two entries for ERROR reports. The last word's action comes two cycles
+after its acceptance in place of one, and a WRITE takes effect after four
+(interface sections 1.4 and 3.2). The report link keeps its output
 registers and adds a skid register, so a word leaves the FIFO whenever the
 skid register is empty and m_axis_tready loads only the two. Its latency
 does not change.
@@ -1130,11 +1136,17 @@ netlist with the clock gates' enable on scan_en put the matched filter in
 the east column and the scheduler in a column channel, and global routing
 overflowed on 4.8% of the die.
 
-The tree is built as in section 8, with its leaf clusters bounded at 30
-sinks and 120 um, from the sink density of each region (flow/config.mk,
-make sink-density). The insertion target is 3.2 ns at ss for both
-revisions, 0.3 ns under the 3.5 ns limit, since the final revision's tree
-reached 3.137 ns in release 1.1.
+The tree is built as in section 8. Its leaves aim at 250 ps of clock slew
+at ss, since the routed trees of the grade gave twice the slow corner's
+clock-pin slew at the typical corner, and its leaf clusters hold up to 64
+sinks within 200 um, because each clock gate's registers form clusters of
+their own. The builder's result moves by up to 0.5 ns with small changes of
+the netlist, so the tree step builds the tree again with the next of four
+fixed settings while the latest arrival at ss with placement wires exceeds
+3.1 ns (flow/tree_choice.tcl). Routing adds 0.1 to 0.3 ns at ss with the
+kit's max RC rules, with which the insertion check extracts the routed
+layout (run record r21). The insertion target is 3.2 ns at ss for both
+revisions, 0.3 ns under the 3.5 ns limit.
 
 14.4 SRAM read path
 -------------------
