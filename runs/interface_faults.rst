@@ -127,9 +127,22 @@ as long on the mended RTL.
 3 Runs on the mended RTL
 ========================
 
-Not run yet. The same targets on the mended RTL must pass every run on
-both revisions, and the function check must then pass with the two extra
-benches.
+On the mended RTL (commit e2b20f2, with the link testbench's bounds of
+interface section 3.2 as it now stands: any word without tlast at most two
+cycles late) every run passed on both revisions:
+
+::
+
+   make interface-tests JOBS=3          bench-faults: PASS  bench  8 of 8 items passed, 22 s
+                                        link-bench:   PASS  bench  5 of 5 items passed, 11 s
+   make interface-tests-final JOBS=3    the same counts on the patched copy
+
+The function check of the base (make function, lock, design, bench,
+coverage and mutants with both extra benches) passed: bench 16 of 16 items,
+coverage 98.0% of lines and 96.9% of branches by the design's own bench,
+mutants 28 of 30 (survivors 1 and 6) and 14 of 20 in control logic
+(survivors 90, 92, 97, 99, 104 and 106). Every caught mutant fell to a run
+of the design's own bench.
 
 4 Not covered
 =============
