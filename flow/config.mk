@@ -96,12 +96,14 @@ export CELL_PADDING_TCL       = $(FLOW_DIR)/cell_padding.tcl
 # again with propagated clocks.
 export PRE_CTS_TCL            = $(FLOW_DIR)/cell_padding.tcl
 
-# Leaves aim at 250 ps of clock slew at the slow corner. Routed trees gave
-# twice the slow corner's clock-pin slew at the typical one (98 ps at
-# typical for an aim of 200 ps, 74 ps for 150 ps), so 250 ps stays near
-# 125 ps there, under sign-off's cap of 150 ps at the typical corner. At
-# 150 ps the final revision's tree reached 3.57 ns at ss once routed and
-# extracted with the kit's max RC rules, over the 3.5 ns limit.
+# The tree aims at 250 ps of clock slew at the slow corner, and leaves
+# over 200 ps there are then sized up (flow/tree_choice.tcl). Sign-off caps
+# clock-pin slew at 150 ps at the typical corner, which the routed trees gave
+# at about 0.62 times the slow corner's slew with placement wires: 158 ps
+# for the 250 ps aim alone (run record r21). An aim of 200 ps made the trees
+# 0.1 to 0.25 ns later. At 150 ps the final revision's tree reached 3.57 ns
+# at ss once routed and extracted with the kit's max RC rules, over the
+# 3.5 ns limit.
 #
 # The tree's cells are named. With the clock gates of the SRAMs and the
 # despreaders, the builder kept to the clkbuf family when left to choose,
@@ -118,9 +120,8 @@ CTS_CELLS = clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 buf_4 buf_6 buf_8 buf_12 buf_16
 # of 30 sinks within 120 um left most leaves at 8 to 12 sinks, since every
 # clock gate's registers are clustered apart, and the final revision's tree
 # 12 levels deep. At 64 sinks within 200 um the final revision's tree on the
-# same placement came 0.22 ns earlier at the tree step, and with the 250 ps
-# aim 0.51 ns earlier (3.07 against 3.58 ns at ss); the base's stayed within
-# 0.04 ns (run record r21).
+# same placement came 0.22 ns earlier at the tree step (3.36 against
+# 3.58 ns at ss, run record r21).
 CTS_CLUSTER_SINKS       = 64
 CTS_CLUSTER_DIAMETER_UM = 200
 
@@ -135,6 +136,7 @@ export CTS_ARGS               = $(CTS_TREE_ARGS) -max_slew 0.250 \
 # cluster size and diameter of each build.
 export TREE_CHOICE_TCL        = $(FLOW_DIR)/tree_choice.tcl
 export CTS_LATEST_NS          = 3.1
+export CTS_SINK_SLEW_NS       = 0.200
 export CTS_RETRIES            = {0.225 64 200} {0.200 64 200} {0.250 30 120} {0.200 30 120}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/clock_repair.tcl

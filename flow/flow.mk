@@ -200,7 +200,7 @@ $(GRT_DB): $(HASHES)/grt.sha $(CTS_DB)
 ECO_DIR = $(FLOW_BUILD)/eco
 define slew_eco
 	mkdir -p $(ECO_DIR)
-	ECO_IN=$(ROUTE_DB) ECO_OUT=$(ROUTE_DB) ECO_SDC=$(FUNC_SDC) ECO_REPORT=$(ECO_DIR)/slew ECO_SLEW_NS=0.625 \
+	ECO_IN=$(ROUTE_DB) ECO_OUT=$(ROUTE_DB) ECO_SDC=$(FUNC_SDC) ECO_REPORT=$(ECO_DIR)/slew ECO_SLEW_NS=0.625 ECO_SLEW_LIMIT_NS=0.75 \
 	ECO_LIBS='$(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)' \
 	ECO_RCX=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
 	  $(LAYOUT_RUN) $(FLOW_DIR)/slew_eco.tcl > $(ECO_DIR)/slew.log 2>&1 || { tail -20 $(ECO_DIR)/slew.log; exit 1; }
