@@ -496,8 +496,8 @@ libraries' own aim of 163 ps the builder made 2,745 buffers in up to 15 levels,
 and the routed insertion reached 3.26 ns (run r08). At 180 ps it made 1,570
 buffers in 10 to 13 levels. Sign-off caps the clock-pin slew at 150 ps at the
 typical corner, where slews are about 1.6 times shorter than at the slow one.
-The 90 MHz grade aims at 250 ps and builds the tree again while it is late
-(section 14.3).
+The 90 MHz grade aims at 250 ps, builds the tree again while it is late
+and sizes up the leaves whose slew is high (section 14.3).
 The table below gives the insertion delay of the routed trees with extracted
 wires (runs r11 and f01). The base's tree varied between layouts. After the
 scheduler change its first layout reached 3.171 ns with 2,055 buffers in up
@@ -1136,14 +1136,15 @@ netlist with the clock gates' enable on scan_en put the matched filter in
 the east column and the scheduler in a column channel, and global routing
 overflowed on 4.8% of the die.
 
-The tree is built as in section 8. Its leaves aim at 250 ps of clock slew
-at ss, since the routed trees of the grade gave twice the slow corner's
-clock-pin slew at the typical corner, and its leaf clusters hold up to 64
-sinks within 200 um, because each clock gate's registers form clusters of
-their own. The builder's result moves by up to 0.5 ns with small changes of
-the netlist, so the tree step builds the tree again with the next of four
-fixed settings while the latest arrival at ss with placement wires exceeds
-3.1 ns (flow/tree_choice.tcl). Routing adds 0.1 to 0.3 ns at ss with the
+The tree is built as in section 8. It aims at 250 ps of clock slew at ss,
+and its leaf clusters hold up to 64 sinks within 200 um, because each clock
+gate's registers form clusters of their own. The builder's result moves by
+up to 0.5 ns with small changes of the netlist, so the tree step builds the
+tree again with the next of four fixed settings while the latest arrival at
+ss with placement wires exceeds 3.1 ns. Sign-off caps clock-pin slew at
+150 ps at the typical corner, about 0.62 times the slew at ss with
+placement wires, so the leaves of the chosen tree over 200 ps at ss are then
+sized up (flow/tree_choice.tcl). Routing adds 0.1 to 0.3 ns at ss with the
 kit's max RC rules, with which the insertion check extracts the routed
 layout (run record r21). The insertion target is 3.2 ns at ss for both
 revisions, 0.3 ns under the 3.5 ns limit.
