@@ -48,29 +48,48 @@ Setting (aim, cluster sinks, um)    Base        Final       Reason
                                                             unchanged
 200 ps, 64, 200                     (not built) 3.355 ns    leaves of 8 to 12 sinks behind each
                                                             gate made the tree 12 levels deep
-250 ps, 30, 120                     2.951 ns    3.186 ns    typical slew at half the ss aim
+250 ps, 30, 120                     2.951 ns    3.186 ns    fewer levels; the typical slew was
+                                                            misread then (below)
 250 ps, 64, 200                     2.986 ns    3.074 ns    both
 =================================== =========== =========== =====================================
 
-Routed trees gave twice the slow corner's clock-pin slew at the typical
-corner (98 ps at typical for an aim of 200 ps, 74 ps for 150 ps), so an aim
-of 250 ps keeps near 125 ps at typical, under sign-off's 150 ps. A build
-with buffers of strength 8 and up alone gave 2.940 ns on the final
-revision's placement of the earlier RTL and 3.245 ns against 3.071 ns on the
-base's, so it was not taken. The flow took 250 ps, 64 sinks and 200 um. On
-the scheduler's mends the routed trees came to 3.035 ns (base) and
-3.155 ns (final revision) at ss with max RC, clock-pin slew 115 ps at
-typical.
+The flow first took 250 ps, 64 sinks and 200 um. On the scheduler's mends
+the routed trees came to 3.035 ns (base) and 3.155 ns (final revision) at
+ss with max RC. A reading of clock-pin slew at typical that put these trees
+at 98 to 115 ps was wrong: that script extracted the wires but never read
+them back, so the timer saw no wire. The first release attempt's sign-off
+of the base then failed its clocks check:
+
+::
+
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/tt_025C_1v80: 158.19 ps (at most 150), u_buf.window[125]$_DFF_P_/CLK; 354 of 18421 pins over
+
+A reading with the wires read back from a SPEF gave 163.7 ps on that
+layout, close to sign-off's. Sign-off's typical slew at the pins is about
+0.62 times the slew at ss with placement wires at the tree step (158 ps for
+the 250 ps aim, 102.5 ps for 150 ps in run r20). An aim of 200 ps made the
+trees of the mended RTL 0.1 to 0.25 ns later (3.177 and 3.245 ns at the tree
+step against 2.997 and 3.530 ns before the rebuild), and no retry of that
+family came under 3.1 ns in the final revision. Sizing up the leaves over
+200 ps at ss in their own family, round by round, took the base's worst
+sink slew at ss from 0.255 to 0.219 ns and its latest arrival from 2.997 to
+3.033 ns, since larger leaves load their parents. The flow now chooses the
+tree by its latest arrival and sizes the leaves of the chosen tree.
 
 With the link's mends and slew repair at 15% (section 3), the final
-revision's tree at the same settings came to 3.530 ns with placement wires
-and 3.639 ns routed. On that placement other settings gave 3.245 ns (200 ps,
-64, 200), 3.088 ns (225 ps, 64, 200) and 3.178 ns (250 ps, 30, 120). The tree
-step therefore builds the tree again, with the next of four fixed settings,
-while the latest arrival exceeds 3.1 ns (flow/tree_choice.tcl). In the
-release's build the base kept its first tree (2.997 ns) and the final
-revision's was built again at 225 ps (2.863 ns), which routed to 3.084 and
-2.975 ns at ss with max RC.
+revision's first tree came to 3.530 ns with placement wires and 3.639 ns
+routed. On that placement other settings gave 3.245 ns (200 ps, 64, 200),
+3.088 ns (225 ps, 64, 200) and 3.178 ns (250 ps, 30, 120). The tree step
+therefore builds the tree again, with the next of four fixed settings,
+while the latest arrival exceeds 3.1 ns (flow/tree_choice.tcl).
+
+In the build of runs r21 and f09 the base kept its first tree (2.997 ns with
+placement wires, 3.033 ns once its leaves were sized) and the final
+revision's tree was built again at 225 ps (2.863 ns, then 2.906 ns). They
+routed to 3.051 and 2.993 ns at ss with max RC. Sign-off's clocks check of
+the base read 141.9 ps of clock-pin slew at typical on that layout, run
+alone before the sign-off run.
 
 Two repairs of the routed tree were tried on the final revision's layout of
 3.597 ns and not kept. Sizing up the slowest stage on each late pin's path,
@@ -84,20 +103,20 @@ the latest to 3.579 ns (spread 0.230 ns).
 
 The floorplan check holds the final revision to 46 to 48% of the core less
 the macros, around the specification's 47%. The table below gives the parts
-of the final revision's routed area in the release's build (48.4% by the
+of the final revision's routed area in the build of runs r21 and f09 (48.4% by the
 counting of this record, 48.3% by the check's).
 
 ======================== ======= ============ =======
 Part                     Cells   Area (um2)   Share
 ======================== ======= ============ =======
-Flops and clock gates    20,297  581,893      29.6%
-Synthesized logic        34,500  266,917      13.6%
+Flops and clock gates    20,297  581,831      29.6%
+Synthesized logic        34,561  267,713      13.6%
 Taps                     24,415  30,548       1.6%
-Setup repair buffers     3,767   22,430       1.1%
-Slew repair              2,868   21,981       1.1%
-Clock tree               1,708   17,863       0.9%
-Hold repair              959     5,473        0.3%
-Other repair, diodes     799     4,722        0.2%
+Setup repair buffers     3,839   22,538       1.1%
+Slew repair              2,751   19,474       1.0%
+Clock tree               1,708   19,026       1.0%
+Hold repair              937     5,431        0.3%
+Other repair, diodes     760     4,404        0.2%
 ======================== ======= ============ =======
 
 The setup repair after the tree starts at -1.40 ns with placement wires and
@@ -114,8 +133,10 @@ databases outside the flow:
   negative. Not kept.
 * Slew repair after placement with 15% in hand instead of 30%, since the
   routed database now gets its own slew stage: 4,185 buffers in place of
-  5,289, 7,800 um2 or 0.4%. Kept (flow/config.mk). The slew stage sized one
-  driver of the base and none of the final revision in the release's build.
+  5,289, 7,800 um2 or 0.4%. Kept (flow/config.mk). In the build of runs r21 and f09
+  the slew stage found one driver of the base over 0.625 ns, the window
+  gate's root inverter (inv_16, 0.68 ns), which has no stronger cell and
+  stays under the SDC's 0.75 ns, and none in the final revision.
 
 The final revision stays over the band, and the item stands in
 signoff/pending as utilization_final.
