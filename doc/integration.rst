@@ -20,12 +20,12 @@ packets on two 32-bit AXI4-Stream links.
 
 The block is built in two revisions in one outline with the same pins, so the
 chip floorplan and the routes to the block do not change between them. The
-figures in these notes come from run r11 for the base revision and run f01
-for the final revision, unless another run is named. Release 1.0 (runs r12
-and f02, commit 2145ab3) rebuilt both layouts byte for byte, so the figures
-hold for the release. Release 1.2 is release 1.1's layout with a change in
-metal alone (section 2.2), so its cells, clock tree, pins and outline are
-those of release 1.1 (runs r14 and f04).
+figures in these notes come from release 2.0, the 90 MHz grade, whose
+layouts are run r21 for the base revision and run f09 for the final
+revision, unless another run is named. Release 1.2, the 75 MHz grade, is
+release 1.1's layout with a change in metal alone (section 2.2), so its
+cells, clock tree, pins and outline are those of release 1.1 (runs r14 and
+f04).
 
 2 Revisions
 ===========
@@ -51,7 +51,7 @@ Build                       ``make ...``                 ``make ... REVISION=fin
 BUILD register (0x01)       0x00000004                   0x00000104
 VER register bits 15:8      Read as zero                 div_thr, reset 24
 PATH report payload         7 words                      8 words
-Scan chains 1 to 7          2,591 flops each (run r11)   2,836 or 2,837 flops (run f01)
+Scan chains 1 to 7          2,617 or 2,618 flops (r21)   2,862 or 2,863 flops (f09)
 Chip build                  First customer build         Not in the first build
 =========================== ============================ ==============================
 
@@ -174,7 +174,8 @@ shapes 0.3 um wide and 0.8 um deep.
 
 The table below lists every signal pin of both revisions from the final DEFs
 of runs r16 and f06 (release 1.2), whose pins are those of runs r11 and f01
-and of the 90 MHz grade's runs r20 and f08 (make pin-check). The position is the pin's centre along its edge, in um
+and of release 2.0's runs r21 and f09 (make pin-check). The position is the
+pin's centre along its edge, in um
 from the die's lower left corner (x on the south edge, y on the west and east
 edges), and the width is its extent along the edge. The table is generated
 into doc/pins.rst by scripts/pin_table.py, whose command stands at the head of
@@ -187,9 +188,10 @@ final revision's sign-off, which held its ports, pins, pin order and outline
 to the base's final layout. From release 1.2 each revision's frozen check
 holds them to that revision's release 1.1 layout, and the comparison of the
 two revisions is make pin-table, which writes the table above from the final
-DEFs of both and fails where a pin or the die differs. On the layouts of runs
-r16 and f06 all 101 pins and the die are equal. The supply pins are described
-in section 8.
+DEFs of both and fails where a pin or the die differs. make pin-check
+compares both revisions' final DEFs with that table, and on the layouts of
+runs r21 and f09 all 101 pins and the die equal it. The supply pins are
+described in section 8.
 
 4 Clocks
 ========
@@ -201,9 +203,9 @@ restart synchronizer), each bounded by the block's constraints to one clk
 period. The front end may stop smp_clk.
 
 ========= ===== ======================= ============ ==================================
-Clock     Edge  Functional mode         Shift mode   Sinks, base (r11) / final (f01)
+Clock     Edge  Functional mode         Shift mode   Sinks, base (r21) / final (f09)
 ========= ===== ======================= ============ ==================================
-clk       south 11.111 ns (90 MHz)      50 ns        18,137 / 19,854 flops and
+clk       south 11.111 ns (90 MHz)      50 ns        18,321 / 20,038 flops and
                                                      9 SRAM clk0 pins
 smp_clk   west  130.208 ns (7.68 MHz),  50 ns        100 flops
                 at most 9 MHz
@@ -220,8 +222,8 @@ from the insertion reports that ``make check-insertion INSERTION_STAGE=route``
 writes for each revision.
 
 ..
-   python3 scripts/insertion_table.py --revision base BASE_ROUTE r11
-      --revision final FINAL_ROUTE f01
+   python3 scripts/insertion_table.py --revision base BASE_ROUTE r21
+      --revision final FINAL_ROUTE f09
    BASE_ROUTE and FINAL_ROUTE are the route folders of the two revisions'
    flow output.
 
@@ -230,25 +232,26 @@ writes for each revision.
 =========== ============ ===== ===================== ===================== =====================
 Revision    Corner       Mode  clk flops             clk SRAM clk0         smp_clk flops
 =========== ============ ===== ===================== ===================== =====================
-base (r11)  ss_100C_1v60 func  2.724 / 2.962 / 2.824 2.651 / 2.775 / 2.711 1.093 / 1.129 / 1.114
-base (r11)  ss_100C_1v60 shift 2.724 / 2.962 / 2.824 2.651 / 2.775 / 2.711 1.093 / 1.129 / 1.114
-base (r11)  tt_025C_1v80 func  1.576 / 1.699 / 1.628 1.534 / 1.588 / 1.562 0.635 / 0.666 / 0.663
-base (r11)  tt_025C_1v80 shift 1.576 / 1.699 / 1.628 1.534 / 1.588 / 1.562 0.635 / 0.666 / 0.663
-base (r11)  ff_n40C_1v95 func  1.085 / 1.175 / 1.128 1.061 / 1.087 / 1.073 0.440 / 0.476 / 0.469
-base (r11)  ff_n40C_1v95 shift 1.085 / 1.175 / 1.128 1.061 / 1.087 / 1.073 0.440 / 0.476 / 0.469
-final (f01) ss_100C_1v60 func  2.981 / 3.186 / 3.056 2.960 / 3.039 / 3.010 0.877 / 0.893 / 0.887
-final (f01) ss_100C_1v60 shift 2.981 / 3.186 / 3.056 2.960 / 3.039 / 3.010 0.877 / 0.893 / 0.887
-final (f01) tt_025C_1v80 func  1.706 / 1.857 / 1.768 1.687 / 1.766 / 1.736 0.529 / 0.541 / 0.537
-final (f01) tt_025C_1v80 shift 1.706 / 1.857 / 1.768 1.687 / 1.766 / 1.736 0.529 / 0.541 / 0.537
-final (f01) ff_n40C_1v95 func  1.166 / 1.301 / 1.235 1.160 / 1.231 / 1.202 0.376 / 0.387 / 0.384
-final (f01) ff_n40C_1v95 shift 1.166 / 1.301 / 1.235 1.160 / 1.231 / 1.202 0.376 / 0.387 / 0.384
+base (r21)  ss_100C_1v60 func  2.723 / 3.051 / 2.889 2.760 / 2.909 / 2.849 0.745 / 0.754 / 0.748
+base (r21)  ss_100C_1v60 shift 2.723 / 3.051 / 2.889 2.760 / 2.909 / 2.849 0.745 / 0.754 / 0.748
+base (r21)  tt_025C_1v80 func  1.495 / 1.693 / 1.598 1.516 / 1.581 / 1.559 0.424 / 0.431 / 0.426
+base (r21)  tt_025C_1v80 shift 1.495 / 1.693 / 1.598 1.516 / 1.581 / 1.559 0.424 / 0.431 / 0.426
+base (r21)  ff_n40C_1v95 func  0.997 / 1.137 / 1.078 1.010 / 1.054 / 1.038 0.298 / 0.303 / 0.299
+base (r21)  ff_n40C_1v95 shift 0.997 / 1.137 / 1.078 1.010 / 1.054 / 1.038 0.298 / 0.303 / 0.299
+final (f09) ss_100C_1v60 func  2.518 / 2.993 / 2.780 2.617 / 2.754 / 2.690 0.749 / 0.756 / 0.751
+final (f09) ss_100C_1v60 shift 2.518 / 2.993 / 2.780 2.617 / 2.754 / 2.690 0.749 / 0.756 / 0.751
+final (f09) tt_025C_1v80 func  1.391 / 1.629 / 1.529 1.435 / 1.496 / 1.471 0.428 / 0.433 / 0.430
+final (f09) tt_025C_1v80 shift 1.391 / 1.629 / 1.529 1.435 / 1.496 / 1.471 0.428 / 0.433 / 0.430
+final (f09) ff_n40C_1v95 func  0.933 / 1.099 / 1.025 0.959 / 1.002 / 0.980 0.302 / 0.305 / 0.303
+final (f09) ff_n40C_1v95 shift 0.933 / 1.099 / 1.025 0.959 / 1.002 / 0.980 0.302 / 0.305 / 0.303
 =========== ============ ===== ===================== ===================== =====================
 
-The latest arrival, 3.186 ns to the clk flops at ss_100C_1v60 in run f01,
-stays under the cap, and the base's latest is 2.962 ns. The two modes give
-equal figures, as both time the same tree. The final revision's clk tree
-arrives up to 0.23 ns later than the base's, and its smp_clk tree about
-0.23 ns earlier at the slow corner.
+The latest arrival, 3.051 ns to the base's clk flops at ss_100C_1v60 in run
+r21, stays under the cap, and the final revision's latest is 2.993 ns. The
+routed layouts are extracted with the kit's max RC rules at ss_100C_1v60,
+nominal at tt_025C_1v80 and min at ff_n40C_1v95. The two modes give equal
+figures, as both time the same tree. The trees of the two revisions are
+built apart, so their arrivals differ by up to 0.21 ns at the slow corner.
 
 5 Port budgets
 ==============
@@ -321,46 +324,45 @@ Both clocks shift at 50 ns (20 MHz).
 The chains are stitched by placement in each layout, so their order and
 lengths differ between the revisions, and each revision needs patterns of its
 own netlist. The table below gives the chain lengths in flops from the
-floorplan checks of runs r11 and f01.
+floorplan checks of runs r21 and f09.
 
 ====== ======== ============== ==============
-Chain  Clock    Base (r11)     Final (f01)
+Chain  Clock    Base (r21)     Final (f09)
 ====== ======== ============== ==============
 0      smp_clk  100            100
-1      clk      2,591          2,836
-2      clk      2,591          2,836
-3      clk      2,591          2,836
-4      clk      2,591          2,837
-5      clk      2,591          2,836
-6      clk      2,591          2,836
-7      clk      2,591          2,837
-Total           18,237         19,954
+1      clk      2,617          2,862
+2      clk      2,617          2,863
+3      clk      2,617          2,862
+4      clk      2,618          2,863
+5      clk      2,617          2,862
+6      clk      2,617          2,863
+7      clk      2,618          2,863
+Total           18,421         20,138
 ====== ======== ============== ==============
 
 8 Power
 =======
 
-The workload's power at tt_025C_1v80 is 70.9 mW for the base (run r13) and
-73.9 mW for the final revision (run f03), against 96.0 and 98.4 mW at release
-1.0. Each SRAM is taken at the power that its Liberty view gives for its clk0
-activity in the run (0.03 to 0.59 mW in run r13, 2.09 mW at release 1.0,
-when clk0 ran in every cycle) plus 3.0 mW that the specification adds for
-each macro, 28.2 mW for the nine. That is more current for the IR check than
-the specification's 3 mW for each macro.
+The workload's power at tt_025C_1v80 is 78.7 mW for the base (run r21) and
+82.4 mW for the final revision (run f09), against 90.6 and 93.0 mW allowed.
+Each SRAM is taken at the power that its Liberty view gives for its clk0
+activity in the run plus 3.0 mW that the specification adds for each macro,
+28.3 mW for the nine in the base. That is more current for the IR check
+than the specification's 3 mW for each macro.
 
 The supplies VDD and VSS are the block's met5 straps, which belong to the chip
 grid. They run east to west over the whole core, macros included, and are
 1.6 um wide. VDD has 61 straps and VSS 62, each net at a pitch of 27.2 um,
 interleaved. The SRAM rings
 (vccd1, vssd1) join VPWR and VGND through them. The straps are the same in
-the final DEFs of runs r11 and f01.
+the final DEFs of runs r21 and f09.
 
 The static IR drop inside the block must stay within 3% per rail (54 mV at
 1.8 V). Sign-off feeds each strap only at its west and east ends, 1.0 um
 inside them (x of 4.68 and 2,702.88 um), with 122 feed points on VDD and 124
 on VSS, because the chip grid enters the block there. The chip grid must
 therefore connect to both ends of every strap. Fed this way, the worst drop
-was 0.29% in run r11 and 0.29% in run f01.
+was 0.23% in run r21 and 0.23% in run f09.
 
 8.1 Estimates
 -------------
@@ -410,7 +412,7 @@ clock. One file per mode and corner is needed, because no single smp_clk
 register of the base lies within 5 ps of the mean at all three corners. make
 handoff then times every port with the project's and the hand-off SDCs at
 each corner and mode, and fails if their slacks differ by more than 5 ps. On
-the base's layout of run r11 every difference was 0.00 ps. The Liberty models
+the layouts of runs r21 and f09 every difference was 0.00 ps. The Liberty models
 are made from the functional constraints without driving cells, since a
 model would count the driver into every arc.
 

@@ -33,3 +33,5 @@ r18_grade_classes,base,2026-12-25,release 1.2 layout timed at 11.111 ns (no sign
 r18_grade_classes,final,2026-12-25,release 1.2 layout timed at 11.111 ns (no sign-off),-1.68,-246.33,0.47,n/a,n/a,936865,87578,7c36da4
 r20_grade_90,base,2026-12-26,final (90 MHz grade; sign-off with --record),0.60,0.00,0.12,0,0,884244,84096,3101b73
 f08_grade_90,final,2026-12-26,final (90 MHz grade; sign-off with --record),0.75,0.00,0.07,0,0,961671,90312,87459f5
+r21_mended,base,2026-12-26,final (mended RTL; make signoff with --record; SIGNOFF FAIL on one SRAM output's capacitance),0.30,0.00,0.11,0,0,875061,83546,ca85b31
+f09_mended,final,2026-12-26,final (mended RTL; make signoff with --record; SIGNOFF PASS),1.02,0.00,0.10,0,0,950965,89268,ca85b31

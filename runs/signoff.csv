@@ -19,20 +19,20 @@ srch,wire_length_um,3.02519e+06
 srch_90,bench_desp_per_gen,4
 srch_90,bench_group_cycles,1615
 srch_90,bench_path_cycles,6565
-srch_90,cell_area_um2,853696
+srch_90,cell_area_um2,844512
 srch_90,core_area_um2,4.53158e+06
 srch_90,die_area_um2,4.55866e+06
 srch_90,excepted_endpoints,88
 srch_90,exceptions,12
-srch_90,hold_slack_ns,0.122536
+srch_90,hold_slack_ns,0.112625
 srch_90,max_delays_ns,11.111
 srch_90,path_cycles_at_8,3282.5
 srch_90,period_ns,11.111
-srch_90,power_mw,80.6975
-srch_90,setup_slack_ns,0.598312
-srch_90,synth_cells,49267
-srch_90,timed_endpoints,86804
-srch_90,wire_length_um,2.74268e+06
+srch_90,power_mw,78.6914
+srch_90,setup_slack_ns,0.300697
+srch_90,synth_cells,49925
+srch_90,timed_endpoints,87124
+srch_90,wire_length_um,2.72625e+06
 srch_final,bench_antenna2_false_flags,0
 srch_final,bench_antenna2_missed_flags,0
 srch_final,bench_antenna2_offset_max_db,10.26
@@ -61,17 +61,17 @@ srch_final_90,bench_antenna2_offset_min_db,9.3
 srch_final_90,bench_desp_per_gen,4
 srch_final_90,bench_group_cycles,1615
 srch_final_90,bench_path_cycles,6566
-srch_final_90,cell_area_um2,931142
+srch_final_90,cell_area_um2,920417
 srch_final_90,core_area_um2,4.53158e+06
 srch_final_90,die_area_um2,4.55866e+06
 srch_final_90,excepted_endpoints,88
 srch_final_90,exceptions,12
-srch_final_90,hold_slack_ns,0.070397
+srch_final_90,hold_slack_ns,0.102741
 srch_final_90,max_delays_ns,11.111
 srch_final_90,path_cycles_at_8,3283
 srch_final_90,period_ns,11.111
-srch_final_90,power_mw,84.1881
-srch_final_90,setup_slack_ns,0.748969
-srch_final_90,synth_cells,54174
-srch_final_90,timed_endpoints,93908
-srch_final_90,wire_length_um,3.00401e+06
+srch_final_90,power_mw,82.4343
+srch_final_90,setup_slack_ns,1.01791
+srch_final_90,synth_cells,55104
+srch_final_90,timed_endpoints,94228
+srch_final_90,wire_length_um,2.93064e+06
