@@ -1162,6 +1162,16 @@ of the cells. In the grade's routed base the worst read path, PRF1 into
 u_ram_prf1.rdata[4], keeps +3.20 ns at ss (run r20, make
 path-classes, file srch_func_sram.txt).
 
+The SRAM's view limits each output to 27.56 fF, which about 130 um of
+routed wire reaches at ss with the kit's max RC rules. Repair after
+placement estimates the wire and cannot size the macro, and in run r21 one
+read register of the base ended 146.6 um of wire away (30.79 fF). After
+detailed routing the flow therefore extracts with the max RC rules and puts
+a buf_4 beside every SRAM output whose load passes 80% of the limit, since
+sign-off read 6% more load than that extraction on this pin
+(flow/electrical_eco.tcl). The buffer adds about 0.2 ns to a read path that
+keeps over 3 ns.
+
 14.5 Power estimate
 -------------------
 

@@ -148,7 +148,7 @@ export HOLD_SLACK_MARGIN      = 0.15
 
 # Slew is repaired with 15% in hand, because antenna diodes and detailed
 # routing add load after the last repair. The slew stage on the routed
-# database (flow/slew_eco.tcl) sizes up what still passes 0.625 ns there. At
+# database (flow/electrical_eco.tcl) sizes up what still passes 0.625 ns there. At
 # 30% the placement's repair inserted 5,289 buffers in the final revision,
 # at 15% 4,185, which is 0.4% of utilization (run record r21).
 export SLEW_MARGIN            = 15

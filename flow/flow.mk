@@ -194,27 +194,34 @@ $(CTS_DB): $(HASHES)/cts.sha $(PLACE_DB)
 $(GRT_DB): $(HASHES)/grt.sha $(CTS_DB)
 	$(FLOW_MAKE) do-5_1_grt
 
-# Slew over its limit on the extracted route is repaired on the routed
-# database itself (flow/slew_eco.tcl), which it leaves as it is when there is
-# none.
-ECO_DIR = $(FLOW_BUILD)/eco
-define slew_eco
+# Slew and SRAM output load over their limits on the extracted route are
+# repaired on the routed database itself (flow/electrical_eco.tcl), which
+# leaves it as it is when there is no violation. Load is read on the kit's
+# max RC rules, as at sign-off's slow corner, and an SRAM output is buffered
+# once it passes its limit less ECO_CAP_MARGIN percent.
+ECO_DIR        = $(FLOW_BUILD)/eco
+ECO_CAP_MARGIN = 20
+define electrical_eco
 	mkdir -p $(ECO_DIR)
-	ECO_IN=$(ROUTE_DB) ECO_OUT=$(ROUTE_DB) ECO_SDC=$(FUNC_SDC) ECO_REPORT=$(ECO_DIR)/slew ECO_SLEW_NS=0.625 ECO_SLEW_LIMIT_NS=0.75 \
+	ECO_IN=$(ROUTE_DB) ECO_OUT=$(ROUTE_DB) ECO_SDC=$(FUNC_SDC) ECO_REPORT=$(ECO_DIR)/electrical ECO_SLEW_NS=0.625 ECO_SLEW_LIMIT_NS=0.75 \
 	ECO_LIBS='$(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)' \
 	ECO_RCX=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
-	  $(LAYOUT_RUN) $(FLOW_DIR)/slew_eco.tcl > $(ECO_DIR)/slew.log 2>&1 || { tail -20 $(ECO_DIR)/slew.log; exit 1; }
-	@grep "^SLEW ECO" $(ECO_DIR)/slew.log
+	ECO_CAP_RCX=$(HANDOFF_RULES).max.calibre ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_CAP_BUFFER=sky130_fd_sc_hd__buf_4 \
+	  $(LAYOUT_RUN) $(FLOW_DIR)/electrical_eco.tcl > $(ECO_DIR)/electrical.log 2>&1 || { tail -20 $(ECO_DIR)/electrical.log; exit 1; }
+	@grep "^ELECTRICAL ECO" $(ECO_DIR)/electrical.log
 endef
 
-$(ROUTE_DB): $(GRT_DB)
+ROUTE_SCRIPTS = $(FLOW_DIR)/electrical_eco.tcl
+$(eval $(call content_hash,route,$(HASHES)/grt.sha $(ROUTE_SCRIPTS),$(ECO_CAP_MARGIN),$(GRT_DB)))
+
+$(ROUTE_DB): $(HASHES)/route.sha $(GRT_DB)
 	$(FLOW_MAKE) do-5_2_route
-	$(slew_eco)
+	$(electrical_eco)
 
 # the same repair on a routed database that exists already
-.PHONY: slew-eco
-slew-eco:
-	$(slew_eco)
+.PHONY: electrical-eco
+electrical-eco:
+	$(electrical_eco)
 
 # ----------------------------------------------------------------------------
 # Start of the final revision
