@@ -101,16 +101,17 @@ bench-locked: $(DESIGN_READY)
 	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" $(if $(filter final,$(REVISION)),$(ECO_DESIGN),design.json) $(LOCKED_DESIGN)
 	$(SIGNOFF) run $(LOCKED_CONFIG) -j $(JOBS) --only design,bench --out $(BUILD)/signoff/$(OUT_PREFIX)bench_locked
 
-# Cases of the grade alone on the testbench, and the configuration link's
-# acceptance testbench, each run from a description that make writes into
-# the build folder
+# Cases of the grade alone on the testbench, the configuration link's
+# acceptance testbench and the capture timing testbench, each run from a
+# description that make writes into the build folder
 FAULT_CASES   = abort_capture jobs_first latch_step capture_zero
 FAULT_PREFIX  = $(BUILD)/$(if $(filter final,$(REVISION)),final/)
 FAULT_CONFIG  = signoff/srch$(if $(filter final,$(REVISION)),_final)_faults_90.toml
 FAULT_SOURCE  = $(if $(filter final,$(REVISION)),$(ECO_DESIGN),design.json)
 LINK_ARGS     = +hold=400 +slow=16
+CAPTURE_RUNS  = +part=timing +part=round +part=window
 
-.PHONY: bench-faults link-bench interface-tests interface-tests-final
+.PHONY: bench-faults link-bench capture-bench interface-tests interface-tests-final
 bench-faults: $(DESIGN_READY)
 	mkdir -p $(FAULT_PREFIX)
 	$(PYTHON) -c "import json, sys; design = json.load(open(sys.argv[1])); \
@@ -127,7 +128,16 @@ link-bench: $(DESIGN_READY)
 	  $(FAULT_SOURCE) $(FAULT_PREFIX)design_link.json $(if $(filter final,$(REVISION)),$(ECO_TREE_PATH)/)tests/link_tb.sv '$(LINK_ARGS)'
 	$(SIGNOFF) run $(FAULT_CONFIG) -D bench=link -j $(JOBS) --only design,bench --out $(BUILD)/signoff/$(OUT_PREFIX)link_bench
 
-interface-tests: bench-faults link-bench
+capture-bench: $(DESIGN_READY)
+	mkdir -p $(FAULT_PREFIX)
+	$(PYTHON) -c "import json, sys; design = json.load(open(sys.argv[1])); \
+	  design['bench'] = dict(design['bench'], top='capture_tb', files=[sys.argv[3]], data=[], defines=[], \
+	                         plusargs=sys.argv[4:]); \
+	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" \
+	  $(FAULT_SOURCE) $(FAULT_PREFIX)design_capture.json $(if $(filter final,$(REVISION)),$(ECO_TREE_PATH)/)tests/capture_tb.sv $(CAPTURE_RUNS)
+	$(SIGNOFF) run $(FAULT_CONFIG) -D bench=capture -j $(JOBS) --only design,bench --out $(BUILD)/signoff/$(OUT_PREFIX)capture_bench
+
+interface-tests: bench-faults link-bench capture-bench
 
 interface-tests-final:
 	$(MAKE) --no-print-directory interface-tests REVISION=final

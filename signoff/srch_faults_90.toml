@@ -2,9 +2,9 @@
 # srch_faults_90.toml : interface fault cases and link testbench, base
 # ============================================================================
 
-# make bench-faults and make link-bench run design and bench from this
-# configuration, each on a description that it writes into the build folder
-# (bench = faults or link).
+# make bench-faults, link-bench and capture-bench run design and bench from
+# this configuration, each on a description that it writes into the build
+# folder (bench = faults, link or capture).
 include = ["signoff/srch_90.limits.toml"]
 design  = "build/design_$bench.json"
 
