@@ -6,6 +6,7 @@
 # this configuration, each on a description that it writes into the build
 # folder (bench = faults, link or capture).
 include = ["signoff/srch_final_90.limits.toml"]
+name    = "srch_final_faults_90-$bench"
 design  = "build/final/design_$bench.json"
 
 [vars]
