@@ -148,9 +148,12 @@ of the design's own bench.
 =============
 
 * A CAPTURE whose action falls between the arrival of sample B - 1 and
-  sample B is not in a case. The model's timing corners differ by two sample
-  periods in packet latency, so no case can place the action inside one
-  sample period at both corners.
+  sample B is not in a case, since the model's timing corners differ by two
+  sample periods in packet latency. Neither is a host CAPTURE near the
+  round's own capture request, where the model stops. The capture timing
+  testbench checks both at the ports (run record capture_timing), and the
+  RTL disagrees with the specification on how many acceptance cycles put a
+  host capture behind the round's.
 * The round's own capture stopped by ABORT is covered by a unit test of the
   model only, since a case would need a step 2 of its own.
 * The final revision's report FIFO read past its 18 entries is reached only
