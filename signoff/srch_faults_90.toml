@@ -2,10 +2,11 @@
 # srch_faults_90.toml : interface fault cases and link testbench, base
 # ============================================================================
 
-# make bench-faults and make link-bench run design and bench from this
-# configuration, each on a description that it writes into the build folder
-# (bench = faults or link).
+# make bench-faults, link-bench and capture-bench run design and bench from
+# this configuration, each on a description that it writes into the build
+# folder (bench = faults, link or capture).
 include = ["signoff/srch_90.limits.toml"]
+name    = "srch_faults_90-$bench"
 design  = "build/design_$bench.json"
 
 [vars]
