@@ -45,7 +45,7 @@ PSC_STORE = """
 module psc_store (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_mode,
+  input  logic         scan_en,
   input  logic         mf_stb,
   input  logic [24:0]  mf_energy,
   input  logic [16:0]  mf_hc,
@@ -69,11 +69,11 @@ module psc_store (
 
   srch_psc_acc u_psc_acc (.*);
 
-  WRAPPER0 u_ram_psc0 (.clk, .rst_n, .test_mode, .cs(psc_cs[0]), .we(psc_we), .wmask(psc_wmask),
+  WRAPPER0 u_ram_psc0 (.clk, .rst_n, .scan_en, .cs(psc_cs[0]), .we(psc_we), .wmask(psc_wmask),
                        .addr(psc_addr), .wdata(psc_wdata), .rdata(psc_rdata[31:0]));
-  srch_sram_512x32 u_ram_psc1 (.clk, .rst_n, .test_mode, .cs(psc_cs[1]), .we(psc_we), .wmask(psc_wmask),
+  srch_sram_512x32 u_ram_psc1 (.clk, .rst_n, .scan_en, .cs(psc_cs[1]), .we(psc_we), .wmask(psc_wmask),
                                .addr(psc_addr), .wdata(psc_wdata), .rdata(psc_rdata[63:32]));
-  srch_sram_512x32 u_ram_psc2 (.clk, .rst_n, .test_mode, .cs(psc_cs[2]), .we(psc_we), .wmask(psc_wmask),
+  srch_sram_512x32 u_ram_psc2 (.clk, .rst_n, .scan_en, .cs(psc_cs[2]), .we(psc_we), .wmask(psc_wmask),
                                .addr(psc_addr), .wdata(psc_wdata), .rdata(psc_rdata[95:64]));
 endmodule
 """
@@ -135,12 +135,6 @@ PROOFS = {
         "files": ["srch_psc_acc.sv"],
         "edits": [
             ("srch_psc_acc.sv",
-             """          ARM: begin
-            arm_count <= arm_count - 4'd1;""",
-             """          ARM: begin
-            sort_round <= 4'd0;
-            arm_count <= arm_count - 4'd1;"""),
-            ("srch_psc_acc.sv",
              """          WAIT_SLOT: begin
             if (take) begin""",
              """          WAIT_SLOT: begin
@@ -186,7 +180,7 @@ OPEN = {
         ],
         "shared": ["u_ram_psc0.macro_dout", "u_ram_psc1.macro_dout", "u_ram_psc2.macro_dout"],
         "clocks": {"clk": 1},
-        "static": ["test_mode"],
+        "static": ["scan_en"],
         "spacing": {"mf_stb": 4},
     },
     "rpt_kind_reload": {
@@ -203,7 +197,7 @@ OPEN = {
         # rpt_kind_q is read only through rpt_kind
         "compare": ["rpt_kind", "srch_rpt_valid"],
         "clocks": {"clk": 1},
-        "static": ["test_mode"],
+        "static": ["scan_en"],
         "valid_take": [("srch_rpt_take", "srch_rpt_valid")],
     },
 }
@@ -224,7 +218,7 @@ LEMMAS = {
             "assert": "({rpt_index} == 5'd0) || ({rpt_kind_q} == {rpt_kind_sel})",
         },
         "clocks": {"clk": 1},
-        "static": ["test_mode"],
+        "static": ["scan_en"],
         "valid_take": [("srch_rpt_take", "srch_rpt_valid")],
     },
     # The mutant's PSC0 read register differs only while stale, and the unit
@@ -252,14 +246,14 @@ LEMMAS = {
                 "    cs_past <= {psc_cs}[0];",
                 "    we_past <= {psc_we};",
                 "    if (clk && !clk_last) begin",
-                "      if (test_mode) stale <= 1'b0;",
+                "      if (scan_en) stale <= 1'b0;",
                 "      else if (cs_held) stale <= we_held;",
                 "      cs_held <= cs_past;",
                 "      we_held <= we_past;",
                 "    end",
                 "  end",
                 "  logic take_accumulate, take_pick;",
-                "  assign take_accumulate = {u_psc_acc.slot_energy_valid} && ({u_psc_acc.state} == 3'd3)"
+                "  assign take_accumulate = {u_psc_acc.slot_energy_valid} && ({u_psc_acc.state} == 3'd2)"
                 " && !{u_psc_acc.stop} && {u_psc_acc.acc_pos}[0] && !{u_psc_acc.first_slot}"
                 " && ({u_psc_acc.acc_pos}[11:10] == 2'd0) && !{u_psc_acc.pick_read};",
                 "  assign take_pick = {u_psc_acc.load_valid} && ({u_psc_acc.load_pos}[11:10] == 2'd0);",
@@ -267,7 +261,7 @@ LEMMAS = {
             "assert": "clk || !stale || !(take_accumulate || take_pick)",
         },
         "clocks": {"clk": 1},
-        "static": ["test_mode"],
+        "static": ["scan_en"],
         "spacing": {"mf_stb": 4},
     },
 }
@@ -275,16 +269,16 @@ LEMMAS = {
 # Mutants that the unit proofs must refute, so that a broken proof shows
 NEGATIVE = {
     "psc_state_unreset": {
-        "change": "u_psc_acc.state is never reset (caught by the reset_pick run)",
+        "change": "u_psc_acc.state is never reset (step1_done after rst_n in PICK)",
         "top": "srch_psc_acc",
         "files": ["srch_psc_acc.sv"],
         "edits": [
             ("srch_psc_acc.sv",
              """    if (!rst_n) begin
       state      <= IDLE;
-      arm_count  <= 4'd0;""",
+      sort_round <= 4'd0;""",
              """    if (!rst_n) begin
-      arm_count  <= 4'd0;"""),
+      sort_round <= 4'd0;"""),
         ],
         "clocks": {"clk": 1},
     },
