@@ -419,6 +419,57 @@ module link_tb;
     r = take(32'h8101_002A);
     expect_word(r, 1, 32'h0000_0000, "STATUS");
 
+    // Input C: the WRITE with a bad address is the response that fills the
+    // queue, so the link must hold the malformed packet after it at its last
+    // word instead of stopping the WRITE behind it
+    part = "input C";
+    flow = TREADY_HELD;
+    fork
+      begin
+        repeat (hold_cycles) @(negedge clk);
+        flow = TREADY_OPEN;
+      end
+    join_none
+    for (int k = 1; k <= 3; k++) begin
+      packet[0] = 32'h0800_0030 + k;
+      packet_words = 1;
+      send($sformatf("unknown opcode 0x%02h", 8'h30 + k));
+    end
+    packet[0] = 32'h0102_0034;
+    packet[1] = 32'h0000_0020;
+    packet[2] = 32'h0000_0001;
+    packet_words = 3;
+    send("WRITE 0x34 at address 0x20");
+    packet[0] = 32'h0800_0035;
+    packet_words = 1;
+    send("unknown opcode 0x35");
+    packet[0] = 32'h0105_0036;
+    packet[1] = 32'h0000_0002;
+    packet[2] = PSC_RESET;
+    packet[3] = SSC_RESET;
+    packet[4] = 32'h0000_0040;
+    packet[5] = PATH_RESET;
+    packet_words = 6;
+    send("WRITE 0x36");
+    packet2(32'h0201_0037, 32'h0000_0402);
+    send("READ 0x37");
+    while (flow != TREADY_OPEN)
+      @(negedge clk);
+    wait_reports(12);
+    for (int k = 1; k <= 3; k++) begin
+      r = take(32'h8201_0030 + k);
+      expect_word(r, 1, 32'h0000_0801, "code 1, opcode 0x08");
+    end
+    r = take(32'h8201_0034);
+    expect_word(r, 1, 32'h0000_0105, "code 5, opcode 0x01");
+    r = take(32'h8201_0035);
+    expect_word(r, 1, 32'h0000_0801, "code 1, opcode 0x08");
+    r = take(32'h8104_0037);
+    expect_word(r, 1, PSC_RESET, "PSC");
+    expect_word(r, 2, SSC_RESET, "SSC");
+    expect_word(r, 3, 32'h0000_0040, "VER");
+    expect_word(r, 4, PATH_RESET, "PATH");
+
     // nothing else on the link
     flow = TREADY_OPEN;
     idle(1000);
