@@ -104,7 +104,7 @@ bench-locked: $(DESIGN_READY)
 # Cases of the grade alone on the testbench, and the configuration link's
 # acceptance testbench, each run from a description that make writes into
 # the build folder
-FAULT_CASES   = abort_capture jobs_first latch_step capture_zero
+FAULT_CASES   = abort_capture jobs_first latch_step capture_zero capture_one
 FAULT_PREFIX  = $(BUILD)/$(if $(filter final,$(REVISION)),final/)
 FAULT_CONFIG  = signoff/srch$(if $(filter final,$(REVISION)),_final)_faults_90.toml
 FAULT_SOURCE  = $(if $(filter final,$(REVISION)),$(ECO_DESIGN),design.json)

@@ -33,7 +33,11 @@ period = CLK
 # picker's state left without reset: at 13.333 ns in the fourth mutant run
 # record (section 2), and at 11.111 ns on the base revision as the only phase
 # from 180 to 220 at which the testbench then fails. The registered stream
-# links of the 90 MHz grade moved that phase from 197 to 198.
+# links of the 90 MHz grade moved that phase from 197 to 198. Both pairs date
+# from when the scheduler started step 1 at the SEARCH. Step 1 now starts with
+# the sample at hc 510, at least 510 samples after the release, so no pair can
+# make a stale pick end step 1 (fifth mutant run record), and the case keeps
+# its figures as a reset during a pick.
 PICK_TIMING = {13.333: (300, 198), 11.111: (245, 198)}
 
 
@@ -883,13 +887,10 @@ def reset_pick(dpg):
     # rst_n in the pick, which follows step 1 at n = 510 to 5,629
     case.samples_to(510 + SLOT_SAMPLES + 150)
 
-    # The phase puts the release 2,573 cycles before the scheduler enters
-    # step 1 for the next SEARCH, which follows the reset's idle gap after
-    # the given number of lines. A peak picker that kept its state through
-    # the reset would end its pick in that cycle and end the new step 1 at
-    # once. A change to the pick's length, to the SEARCH path or to the clk
-    # period moves that cycle, and the case then no longer catches such a
-    # picker.
+    # The phase put the release 2,573 cycles before the scheduler entered
+    # step 1 for the next SEARCH while step 1 started at the SEARCH, so that a
+    # peak picker that kept its state through the reset ended the new step 1
+    # at once (PICK_TIMING).
     if period not in PICK_TIMING:
         print("reset_pick: no probe figures at %g ns, so the case does not catch a peak picker without reset"
               % period, file=sys.stderr)
@@ -1066,6 +1067,23 @@ def capture_zero(dpg):
     return case
 
 
+def capture_one(dpg):
+    case = Case("capture_one", dpg, 26, "CAPTURE at hc 1 before the first sample after power-on")
+    cells = [dl.Cell(137, 23456, cpich=0.55, psc=0.5, ssc=0.5, data=0.5, data_seed=151)]
+    case.segment(cells, noise=1.4)
+    case.idle(GAP_AFTER_RESET)
+
+    # Armed before any sample, the capture must still wait for sample B - 1
+    # (hc 0) and start with the second sample.
+    case.capture(1, "CAPTURE at hc 1 after the power-on reset", gate=1)
+    case.samples(search.CAPTURE_SIZE + 21)
+    case.finish()
+
+    captures = [r.payload[0] for r in case.results(srch.RPT_CAPTURE)]
+    case.require(captures == [1], "capture starts %s" % captures)
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "search": search_case,
@@ -1091,6 +1109,7 @@ GRADE_BUILDERS = {
     "jobs_first": jobs_first,
     "latch_step": latch_step,
     "capture_zero": capture_zero,
+    "capture_one": capture_one,
 }
 
 
@@ -1333,8 +1352,8 @@ def grade_readme(cases, dpg, suffix):
          "Holds the PROFILE report on m_axis until smp_rst_n, a set number of lines later."),
         ("Other stalls", "", "", "time", "Computed from a number of smp_clk lines at the case period."),
         ("Phase in reset_pick", pick(CLK), pick(period), "probe",
-         "The release must come 2,573 cycles before the scheduler enters step 1 for the second SEARCH, "
-         "which follows after the given lines. Both figures are read from a probe of the RTL."),
+         "The release came 2,573 cycles before the scheduler entered step 1 for the second SEARCH while "
+         "step 1 started at the SEARCH. Both figures were read from a probe of the RTL then."),
         ("Other phases", "0 to 9", "0 to 9", "cycles", "Clk cycles after a sample edge."),
         ("Restart after code 6", "64", "64", "cycles",
          "The testbench counts 64 clk edges, and the interface specification gives no time for it."),
@@ -1446,6 +1465,9 @@ capture.
 * capture_zero{suffix}: a CAPTURE at hc 0 accepted before the first sample
   after the power-on reset, after rst_n alone and after smp_rst_n alone. Each
   capture must start with that first sample.
+* capture_one{suffix}: a CAPTURE at hc 1 accepted before the first sample
+  after the power-on reset. The capture must start with the second sample,
+  whose hc is 1.
 
 The model decides the following for these cases.
 
