@@ -149,8 +149,8 @@ offset-study: $(ECO_LOG)
 	@cat $(ECO_BUILD)/offset_study.txt
 
 # Unit miters of mutant survivors against the unmutated RTL. The second
-# target runs the same flow on a mutant that the bench catches, where the
-# miter must fail.
+# target runs the same flow on a mutant that changes its unit's outputs (the
+# peak picker's state without reset), where the miter must fail.
 .PHONY: mutant-proofs mutant-proofs-fail
 mutant-proofs: $(DESIGN_READY)
 	$(PYTHON) scripts/mutant_proof.py --rtl $(DESIGN_PREFIX)rtl --out $(BUILD)/$(OUT_PREFIX)mutant_proof
