@@ -104,7 +104,7 @@ bench-locked: $(DESIGN_READY)
 # Cases of the grade alone on the testbench, the configuration link's
 # acceptance testbench and the capture timing testbench, each run from a
 # description that make writes into the build folder
-FAULT_CASES   = abort_capture jobs_first latch_step capture_zero
+FAULT_CASES   = abort_capture jobs_first latch_step capture_zero capture_one
 FAULT_PREFIX  = $(BUILD)/$(if $(filter final,$(REVISION)),final/)
 FAULT_CONFIG  = signoff/srch$(if $(filter final,$(REVISION)),_final)_faults_90.toml
 FAULT_SOURCE  = $(if $(filter final,$(REVISION)),$(ECO_DESIGN),design.json)
@@ -159,8 +159,8 @@ offset-study: $(ECO_LOG)
 	@cat $(ECO_BUILD)/offset_study.txt
 
 # Unit miters of mutant survivors against the unmutated RTL. The second
-# target runs the same flow on a mutant that the bench catches, where the
-# miter must fail.
+# target runs the same flow on a mutant that changes its unit's outputs (the
+# peak picker's state without reset), where the miter must fail.
 .PHONY: mutant-proofs mutant-proofs-fail
 mutant-proofs: $(DESIGN_READY)
 	$(PYTHON) scripts/mutant_proof.py --rtl $(DESIGN_PREFIX)rtl --out $(BUILD)/$(OUT_PREFIX)mutant_proof
