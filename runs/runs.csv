@@ -35,3 +35,5 @@ r20_grade_90,base,2026-12-26,final (90 MHz grade; sign-off with --record),0.60,0
 f08_grade_90,final,2026-12-26,final (90 MHz grade; sign-off with --record),0.75,0.00,0.07,0,0,961671,90312,87459f5
 r21_mended,base,2026-12-26,final (mended RTL; make signoff with --record; SIGNOFF FAIL on one SRAM output's capacitance),0.30,0.00,0.11,0,0,875061,83546,ca85b31
 f09_mended,final,2026-12-26,final (mended RTL; make signoff with --record; SIGNOFF PASS),1.02,0.00,0.10,0,0,950965,89268,ca85b31
+r22_load_repair,base,2026-12-26,final (SRAM outputs buffered after routing; make signoff with --record; SIGNOFF PASS),0.30,0.00,0.11,0,0,875068,83547,7308316
+f10_load_repair,final,2026-12-26,final (layout of f09; make signoff with --record; SIGNOFF PASS),1.02,0.00,0.10,0,0,950965,89268,7308316
