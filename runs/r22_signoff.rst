@@ -3,9 +3,9 @@
    r22_signoff.rst : sign-off with SRAM outputs buffered, runs r22 and f10
    ==========================================================================
 
-===========================================================
+============================================================
 Runs r22 and f10: sign-off with the routed-stage load repair
-===========================================================
+============================================================
 
 1 Cause and fix
 ===============
