@@ -284,9 +284,9 @@ Three responses owed                Every word                     2
 
 During a search round the link keeps the last job-queue entry free for a
 VERIFY or PATH whose last word may come next, so the round's eighth job can
-wait for a dwell to leave the queue. A CAPTURE accepted in the cycle before a
-search round requests its own capture is pending behind the round's
-(section 5).
+wait for a dwell to leave the queue. A CAPTURE accepted from the cycle in
+which the sample before the round's capture slot boundary reaches the core to
+three cycles later is pending behind the round's (section 5).
 
 4 Registers
 ===========

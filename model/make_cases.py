@@ -1318,7 +1318,7 @@ follows.
   register address past 0x0F is any register that a READ or WRITE reaches.
 * A CAPTURE packet can run during step 1 of a search round.
 * psc_slots, psc_shift and psc_excl are latched at the first sample of step
-  1, and ssc_frames and ssc_shift at the first sample of step 2. ver_thr,
+  1, and ssc_frames and ssc_shift at the last sample before step 2. ver_thr,
   prf_shift and path_thr are latched when a dwell is dispatched, and ps_pre,
   auto_path and SLOT at the verification result that queues a path search,
   however long that path search then waits for a queue entry.
@@ -1477,11 +1477,6 @@ The model decides the following for these cases.
 * A VERIFY or PATH packet whose action is due while the job queue is full,
   no capture is valid, pending or running and no round runs can never be
   queued. It fails with error code 7, which is checked after codes 1 to 5.
-* ssc_frames and ssc_shift are latched at the last sample before step 2,
-  the sample on which the round's capture in step 2's first frame is
-  decided, so that both take the same value. Section 4 of README.rst gives
-  the first sample of step 2, as it stood before; no case of either set
-  writes SSC within that sample period.
 """
 
 

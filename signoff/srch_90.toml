@@ -58,11 +58,11 @@ files    = ["tests/link_tb.sv"]
 plusargs = ["+hold=400 +slow=16"]
 
 # Capture start against sample B and the round's capture (make capture-bench
-# runs it alone, with a third run that is still open)
+# runs it alone)
 [[extra_bench]]
 top      = "capture_tb"
 files    = ["tests/capture_tb.sv"]
-plusargs = ["+part=timing", "+part=round"]
+plusargs = ["+part=timing", "+part=round", "+part=window"]
 
 # ----------------------------------------------------------------------------
 # Scan

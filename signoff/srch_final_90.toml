@@ -61,11 +61,11 @@ files    = ["build/final/tree/tests/link_tb.sv"]
 plusargs = ["+hold=400 +slow=16"]
 
 # Capture start against sample B and the round's capture (make capture-bench
-# runs it alone, with a third run that is still open)
+# runs it alone)
 [[extra_bench]]
 top      = "capture_tb"
 files    = ["build/final/tree/tests/capture_tb.sv"]
-plusargs = ["+part=timing", "+part=round"]
+plusargs = ["+part=timing", "+part=round", "+part=window"]
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -653,6 +653,16 @@ module capture_tb;
 
   localparam int ROUND_OFFSETS  [3] = '{-1, 0, 4};
   localparam int WINDOW_OFFSETS [6] = '{-1, 0, 1, 2, 3, 4};
+  localparam int WINDOW_BEHIND      = 4;
+
+  // order of the captures for a host CAPTURE taken offset cycles after S - 1
+  function automatic order_t window_order(int offset);
+    if (offset < 0)
+      return HOST_FIRST;
+    if (offset < WINDOW_BEHIND)
+      return ROUND_FIRST;
+    return HELD;
+  endfunction
 
   bit     frame_wait = 1'b0;
   string  run_part = "timing";
@@ -742,10 +752,10 @@ module capture_tb;
         end
       end
 
-      // Only the CAPTURE accepted in the cycle before the round requests its
-      // capture is taken and put behind it. One accepted earlier is pending
-      // at the request and goes first, and one accepted later meets a
-      // pending capture and is held.
+      // A CAPTURE accepted from the cycle in which S - 1 reaches the core to
+      // three cycles later is taken and put behind the round's capture. One
+      // accepted earlier is pending at the request and goes first, and one
+      // accepted later meets a pending capture and is held.
       "window": begin
         behind = 0;
         foreach (WINDOW_OFFSETS[k]) begin
@@ -754,14 +764,13 @@ module capture_tb;
             behind++;
         end
         part = "window";
-        for (int k = 1; k < $size(WINDOW_OFFSETS); k++)
-          if (orders[k] < orders[k - 1])
-            fail($sformatf("order %s after %s one cycle earlier", orders[k].name(), orders[k - 1].name()));
-        if (behind != 1) begin
-          foreach (WINDOW_OFFSETS[k])
-            note($sformatf("CAPTURE %0d cycles after S - 1: %s", WINDOW_OFFSETS[k], orders[k].name()));
-          fail($sformatf("%0d acceptance cycles put the host capture behind the round's, expected 1", behind));
-        end
+        foreach (WINDOW_OFFSETS[k])
+          if (orders[k] != window_order(WINDOW_OFFSETS[k]))
+            fail($sformatf("CAPTURE %0d cycles after S - 1: order %s, expected %s", WINDOW_OFFSETS[k],
+                           orders[k].name(), window_order(WINDOW_OFFSETS[k]).name()));
+        if (behind != WINDOW_BEHIND)
+          fail($sformatf("%0d acceptance cycles put the host capture behind the round's, expected %0d", behind,
+                         WINDOW_BEHIND));
       end
 
       default: fail($sformatf("no part %s", run_part));
