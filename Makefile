@@ -109,6 +109,7 @@ FAULT_PREFIX  = $(BUILD)/$(if $(filter final,$(REVISION)),final/)
 FAULT_CONFIG  = signoff/srch$(if $(filter final,$(REVISION)),_final)_faults_90.toml
 FAULT_SOURCE  = $(if $(filter final,$(REVISION)),$(ECO_DESIGN),design.json)
 LINK_ARGS     = +hold=400 +slow=16
+LINK_RUNS     = '$(LINK_ARGS)' +part=queue
 CAPTURE_RUNS  = +part=timing +part=round +part=window
 
 .PHONY: bench-faults link-bench capture-bench interface-tests interface-tests-final
@@ -123,9 +124,9 @@ link-bench: $(DESIGN_READY)
 	mkdir -p $(FAULT_PREFIX)
 	$(PYTHON) -c "import json, sys; design = json.load(open(sys.argv[1])); \
 	  design['bench'] = dict(design['bench'], top='link_tb', files=[sys.argv[3]], data=[], defines=[], \
-	                         plusargs=[sys.argv[4]]); \
+	                         plusargs=sys.argv[4:]); \
 	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" \
-	  $(FAULT_SOURCE) $(FAULT_PREFIX)design_link.json $(if $(filter final,$(REVISION)),$(ECO_TREE_PATH)/)tests/link_tb.sv '$(LINK_ARGS)'
+	  $(FAULT_SOURCE) $(FAULT_PREFIX)design_link.json $(if $(filter final,$(REVISION)),$(ECO_TREE_PATH)/)tests/link_tb.sv $(LINK_RUNS)
 	$(SIGNOFF) run $(FAULT_CONFIG) -D bench=link -j $(JOBS) --only design,bench --out $(BUILD)/signoff/$(OUT_PREFIX)link_bench
 
 capture-bench: $(DESIGN_READY)

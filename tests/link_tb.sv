@@ -1,5 +1,5 @@
 // ============================================================================
-// link_tb.sv : configuration link acceptance while reports wait
+// link_tb.sv : configuration link acceptance under back-pressure
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -12,10 +12,17 @@ module link_tb;
 
   localparam real SMP_PERIOD_NS  = 130.208;
   localparam int  WATCHDOG       = 100000;
+  localparam int  QUEUE_WATCHDOG = 250000;
   localparam int  REPORT_WAIT    = 20000;
   localparam int  MAX_WORDS      = 32;
   localparam int  MAX_REPORTS    = 16;
   localparam int  ERROR_LIMIT    = 20;
+
+  localparam int  FRAME          = 76800;
+  localparam int  SLOT           = 5120;
+  localparam int  STEP1_ORIGIN   = 510;
+  localparam int  CAPTURE_SIZE   = 4096;
+  localparam int  GROUP_LIMIT    = 2300;
 
 
   localparam logic [31:0] ID_VALUE    = 32'h5352_4348;
@@ -25,9 +32,22 @@ module link_tb;
   localparam logic [31:0] PSC_WRITTEN = 32'h0005_0302;
   localparam logic [31:0] SSC_WRITTEN = 32'h0000_0902;
   localparam logic [31:0] PATH_WRITTEN = 32'h8020_5005;
+  localparam logic [31:0] VER_BASE    = 32'h0000_0040;
+  localparam logic [31:0] VER_FINAL   = 32'h0000_1840;
 
+  localparam logic [7:0] OP_WRITE  = 8'h01;
+  localparam logic [7:0] OP_READ   = 8'h02;
+  localparam logic [7:0] OP_SEARCH = 8'h10;
+  localparam logic [7:0] OP_ABORT  = 8'h11;
   localparam logic [7:0] OP_VERIFY = 8'h20;
   localparam logic [7:0] OP_PATH   = 8'h21;
+
+  localparam logic [7:0] RPT_REG_DATA = 8'h81;
+  localparam logic [7:0] RPT_ERROR    = 8'h82;
+  localparam logic [7:0] RPT_STATUS   = 8'h83;
+  localparam logic [7:0] RPT_STEP1    = 8'h90;
+  localparam logic [7:0] RPT_CAPTURE  = 8'h92;
+  localparam logic [7:0] RPT_VERIFY   = 8'hA0;
 
   // ==========================================================================
   // Ports and design
@@ -80,6 +100,8 @@ module link_tb;
   // ==========================================================================
 
   bit    verbose = 1'b0;
+  string run_part = "inputs";
+  int    watchdog = WATCHDOG;
   int    hold_cycles = 400;
   int    slow_every = 16;
   int    error_count = 0;
@@ -135,6 +157,44 @@ module link_tb;
   end
 
   // ==========================================================================
+  // Samples
+  // ==========================================================================
+
+  // Sample n carries values drawn from n, as in the capture testbench, so a
+  // capture's power tells where it started.
+  function automatic logic [7:0] sample_value(longint n);
+    logic [31:0] mixed;
+    mixed = 32'(n) * 32'h9E37_79B1;
+    mixed = mixed ^ (mixed >> 15);
+    mixed = mixed * 32'h85EB_CA6B;
+    return mixed[23:16];
+  endfunction
+
+  function automatic int capture_power(longint first);
+    logic [7:0] value;
+    int sum;
+    sum = 0;
+    for (longint n = first; n < first + CAPTURE_SIZE; n++) begin
+      value = sample_value(n);
+      sum += int'($signed(value[7:4])) ** 2 + int'($signed(value[3:0])) ** 2;
+    end
+    return sum;
+  endfunction
+
+  bit     smp_on = 1'b0;
+  longint smp_sent = 0;
+
+  always @(negedge smp_clk) begin
+    if (smp_on) begin
+      smp_valid <= 1'b1;
+      {smp_i, smp_q} <= sample_value(smp_sent);
+      smp_sent++;
+    end else begin
+      smp_valid <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
   // Report link receiver
   // ==========================================================================
 
@@ -143,6 +203,7 @@ module link_tb;
   flow_t       flow = TREADY_OPEN;
   logic [31:0] rx_word   [0:MAX_REPORTS-1][0:MAX_WORDS-1];
   int          rx_length [0:MAX_REPORTS-1];
+  longint      rx_cycle  [0:MAX_REPORTS-1];
   int          rx_reports = 0;
   int          rx_words = 0;
 
@@ -165,8 +226,12 @@ module link_tb;
         rx_word[rx_reports][rx_words] <= m_axis_tdata;
       rx_words++;
       if (m_axis_tlast) begin
-        if (rx_reports < MAX_REPORTS)
+        if (rx_reports < MAX_REPORTS) begin
           rx_length[rx_reports] <= rx_words;
+          rx_cycle[rx_reports]  <= cycle;
+        end
+        if (verbose)
+          $display("%0.3f ns: report %0d, %0d words, in cycle %0d", $realtime, rx_reports, rx_words, cycle);
         rx_reports++;
         rx_words = 0;
       end
@@ -197,13 +262,19 @@ module link_tb;
   // away from the rising edge at which both sides sample. Driven just after
   // the rising edge, a word reached the pin registers in that same edge in
   // one of the two simulators.
-  int send_word;
-  int send_waited;
-  int send_limit;
-  bit send_last;
-  bit send_job;
+  int     send_word;
+  int     send_waited;
+  int     send_limit;
+  bit     send_last;
+  bit     send_job;
+  longint taken_first;
+  longint taken_last;
+  longint samples_at_last;
 
-  task automatic send(string name, bit check_last = 1'b0);
+  // The cycle in which a word moves is the one at whose end tready and
+  // tvalid are both high. last_limit bounds a last word that word_limit
+  // leaves open.
+  task automatic send(string name, bit check_last = 1'b0, int last_limit = -1);
     send_job  = packet[0][31:24] == OP_VERIFY || packet[0][31:24] == OP_PATH;
     send_word = 0;
     while (send_word < packet_words) begin
@@ -214,14 +285,20 @@ module link_tb;
       send_waited   = 0;
       while (!s_axis_tready) begin
         send_waited++;
-        if (send_waited > WATCHDOG) begin
+        if (send_waited > watchdog) begin
           fail($sformatf("%s word %0d never accepted", name, send_word));
           finish_run();
         end
         @(negedge clk);
       end
+      if (send_word == 0)
+        taken_first = cycle;
+      taken_last      = cycle;
+      samples_at_last = smp_sent;
       @(negedge clk);
       send_limit = word_limit(send_last, send_job);
+      if (send_last && last_limit >= 0)
+        send_limit = last_limit;
       if (verbose)
         $display("%0.3f ns: %s word %0d taken after %0d cycles", $realtime, name, send_word, send_waited);
       if (send_limit >= 0 && (check_last || !send_last) && send_waited > send_limit)
@@ -251,10 +328,10 @@ module link_tb;
 
   int checked = 0;
 
-  task automatic wait_reports(int count);
+  task automatic wait_reports(int count, int limit = REPORT_WAIT);
     int waited;
     waited = 0;
-    while (rx_reports < count && waited < REPORT_WAIT) begin
+    while (rx_reports < count && waited < limit) begin
       @(negedge clk);
       waited++;
     end
@@ -301,6 +378,189 @@ module link_tb;
   endfunction
 
   // ==========================================================================
+  // Job queue full at a SEARCH
+  // ==========================================================================
+
+  localparam int          QUEUE_JOBS      = 8;
+  localparam int          RESTART_DELAY   = 20;
+  localparam int          DWELL_WAIT      = 40000;
+  localparam logic [15:0] TAG_SEARCH      = 16'h0110;
+  localparam logic [15:0] TAG_WRITE       = 16'h0111;
+  localparam logic [15:0] TAG_READ        = 16'h0112;
+  localparam logic [15:0] TAG_ABORT       = 16'h0113;
+  localparam logic [15:0] TAG_STATUS      = 16'h0114;
+  localparam logic [31:0] STATUS_RESTART  = 32'h0000_0002;
+  localparam logic [31:0] STATUS_ABORTED  = 32'h0000_000A;
+
+  // The SEARCH is taken before sample 510, where step 1 starts, so step 1
+  // takes samples 510 to 5,629 and the round's capture starts at the next
+  // slot boundary.
+  localparam int          ROUND_CAPTURE   = 2 * SLOT;
+
+  // VERIFY k (1 to 9) of the queue part
+  function automatic logic [15:0] verify_tag(int k);
+    return 16'h0100 + 16'(k);
+  endfunction
+
+  function automatic logic [5:0] verify_group(int k);
+    return 6'(7 * k + 3);
+  endfunction
+
+  function automatic logic [16:0] verify_timing(int k);
+    return 17'(8000 * k + 1234);
+  endfunction
+
+  // The verdict, code, offset, energies and Ec/Io of a dwell on these
+  // samples are not predicted here, so only the fields that the packet,
+  // the capture and the build fix are compared.
+  function automatic void check_verify(int r, int k, int desp_per_gen);
+    logic [31:0] first;
+    int          timing;
+    if (r < 0)
+      return;
+    first  = rx_word[r][1];
+    timing = (int'(verify_timing(k)) - desp_per_gen / 2 + int'(first[23:20]) + FRAME) % FRAME;
+    if (first[30:27] !== 4'd0 || first[19:17] !== 3'd0)
+      fail($sformatf("VERIFY 0x%04h report word 1 %08h: round or candidate bits set", verify_tag(k), first));
+    if (int'(first[23:20]) >= desp_per_gen || first[16:0] !== 17'(timing))
+      fail($sformatf("VERIFY 0x%04h report word 1 %08h: offset %0d and timing %0d, expected T' + d = %0d",
+                     verify_tag(k), first, first[23:20], first[16:0], timing));
+    if (rx_word[r][4][31:16] !== {10'd0, verify_group(k)})
+      fail($sformatf("VERIFY 0x%04h report word 4 %08h: group %0d expected", verify_tag(k), rx_word[r][4],
+                     verify_group(k)));
+    expect_word(r, 7, {4'd0, 4'(desp_per_gen), 7'd0, 17'(ROUND_CAPTURE)}, "DESP_PER_GEN and capture start");
+    if (rx_word[r][6] - rx_word[r][5] > GROUP_LIMIT)
+      fail($sformatf("VERIFY 0x%04h: load to result %0d cycles, over %0d", verify_tag(k),
+                     rx_word[r][6] - rx_word[r][5], GROUP_LIMIT));
+  endfunction
+
+  // no ERROR report for a tag among those received
+  function automatic void expect_no_error(logic [15:0] tag, string name);
+    for (int n = 0; n < rx_reports && n < MAX_REPORTS; n++)
+      if (rx_word[n][0][31:24] == RPT_ERROR && rx_word[n][0][15:0] == tag)
+        fail($sformatf("%s refused with ERROR code %0d although a search round runs", name, rx_word[n][1][7:0]));
+  endfunction
+
+  task automatic queue_part();
+    logic [31:0] registers [0:5];
+    int          desp_per_gen;
+    longint      search_cycle;
+    longint      header_cycle;
+    longint      end_cycle;
+    longint      end_samples;
+    string       name;
+    int          r;
+
+    // restart report, then samples from hc 0
+    part = "queue restart";
+    wait_reports(1);
+    r = take({RPT_STATUS, 8'd1, 16'h0000});
+    expect_word(r, 1, STATUS_RESTART, "STATUS after the restart");
+    smp_on = 1'b1;
+
+    // registers 0 to 5 as reset, written back below
+    part = "queue registers";
+    packet2({OP_READ, 8'd1, TAG_READ}, 32'h0000_0600);
+    send("READ 0x0112");
+    wait_reports(2);
+    r = take({RPT_REG_DATA, 8'd6, TAG_READ});
+    for (int a = 0; a < 6; a++)
+      registers[a] = r >= 0 ? rx_word[r][a + 1] : 32'h0;
+    desp_per_gen = int'(registers[1][7:0]);
+    expect_word(r, 1, ID_VALUE, "ID");
+    expect_word(r, 3, PSC_RESET, "PSC");
+    expect_word(r, 4, SSC_RESET, "SSC");
+    expect_word(r, 5, registers[1][15:8] == 8'd1 ? VER_FINAL : VER_BASE, "VER");
+    expect_word(r, 6, PATH_RESET, "PATH");
+    if (desp_per_gen < 1 || desp_per_gen > 15 || registers[1][31:16] !== 16'd0 || registers[1][15:8] > 8'd1)
+      fail($sformatf("BUILD %08h", registers[1]));
+
+    // eight jobs fill the queue
+    part = "queue full";
+    for (int k = 1; k <= QUEUE_JOBS; k++) begin
+      packet2({OP_VERIFY, 8'd1, verify_tag(k)}, {9'd0, verify_group(k), verify_timing(k)});
+      send($sformatf("VERIFY 0x%04h", verify_tag(k)), 1'b1);
+    end
+    idle(20);
+
+    // SEARCH, and the ninth VERIFY right behind it
+    part = "queue SEARCH";
+    packet[0] = {OP_SEARCH, 8'd0, TAG_SEARCH};
+    packet_words = 1;
+    send("SEARCH 0x0110", 1'b1, 2);
+    search_cycle = taken_last;
+    if (samples_at_last > STEP1_ORIGIN - 64)
+      fail($sformatf("SEARCH taken after %0d samples, too late for step 1 at hc %0d", samples_at_last,
+                     STEP1_ORIGIN));
+    name = $sformatf("VERIFY 0x%04h", verify_tag(QUEUE_JOBS + 1));
+    packet2({OP_VERIFY, 8'd1, verify_tag(QUEUE_JOBS + 1)},
+            {9'd0, verify_group(QUEUE_JOBS + 1), verify_timing(QUEUE_JOBS + 1)});
+    send(name);
+    header_cycle = taken_first;
+    end_cycle    = taken_last;
+    end_samples  = samples_at_last;
+    if (verbose)
+      $display("%0.3f ns: SEARCH taken in cycle %0d, %s header in %0d and last word in %0d", $realtime,
+               search_cycle, name, header_cycle, end_cycle);
+
+    // A dwell can leave the queue only after the round's capture, so the
+    // last word must still be held here. Taken early, it waits in the
+    // parser, where an assertion stops the simulation two cycles later, so
+    // the run ends at once with its verdict.
+    if (end_samples < ROUND_CAPTURE + CAPTURE_SIZE) begin
+      fail({$sformatf("%s last word taken in cycle %0d, %0d after the SEARCH, while the job queue was full", name,
+                      end_cycle, end_cycle - search_cycle),
+            $sformatf(" (sample %0d, the last of the round's capture, not yet sent)",
+                      ROUND_CAPTURE + CAPTURE_SIZE - 1)});
+      finish_run();
+    end
+
+    // WRITE right behind it, every word within two cycles
+    part = "queue WRITE";
+    packet[0] = {OP_WRITE, 8'd7, TAG_WRITE};
+    packet[1] = 32'h0000_0000;
+    for (int a = 0; a < 6; a++)
+      packet[a + 2] = registers[a];
+    packet_words = 8;
+    send("WRITE 0x0111", 1'b1, 2);
+
+    // round and dwell reports
+    part = "queue reports";
+    wait_reports(checked + 2 + QUEUE_JOBS + 1, DWELL_WAIT);
+    expect_no_error(verify_tag(QUEUE_JOBS + 1), name);
+    r = take({RPT_STEP1, 8'd8, TAG_SEARCH});
+    for (int c = 1; c <= 8 && r >= 0; c++)
+      if (rx_word[r][c][31:28] !== 4'd0 || rx_word[r][c][27:16] >= 12'd2560)
+        fail($sformatf("STEP1 word %0d %08h: no chip position", c, rx_word[r][c]));
+    r = take({RPT_CAPTURE, 8'd2, TAG_SEARCH});
+    expect_word(r, 1, 32'(ROUND_CAPTURE), "capture start at the first slot boundary of step 2");
+    expect_word(r, 2, 32'(capture_power(ROUND_CAPTURE)), "power");
+    for (int k = 1; k <= QUEUE_JOBS + 1; k++) begin
+      r = take({RPT_VERIFY, 8'd7, verify_tag(k)});
+      check_verify(r, k, desp_per_gen);
+      if (k == 1 && r >= 0 && rx_cycle[r] <= end_cycle)
+        fail($sformatf("%s last word taken in cycle %0d, after the first dwell reported in cycle %0d", name,
+                       end_cycle, rx_cycle[r]));
+    end
+
+    // ABORT ends the round
+    part = "queue ABORT";
+    packet[0] = {OP_ABORT, 8'd0, TAG_ABORT};
+    packet_words = 1;
+    send("ABORT 0x0113", 1'b1, 2);
+    packet2({OP_READ, 8'd1, TAG_STATUS}, 32'h0000_0106);
+    send("READ 0x0114");
+    wait_reports(checked + 1);
+    r = take({RPT_REG_DATA, 8'd1, TAG_STATUS});
+    expect_word(r, 1, STATUS_ABORTED, "STATUS with RESTART and BUFFER, no round");
+
+    // nothing else on the link
+    idle(1000);
+    if (rx_reports != checked)
+      fail($sformatf("%0d reports received, %0d expected", rx_reports, checked));
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -308,6 +568,9 @@ module link_tb;
     int r;
 
     verbose = $test$plusargs("verbose");
+    void'($value$plusargs("part=%s", run_part));
+    if (run_part == "queue")
+      watchdog = QUEUE_WATCHDOG;
     void'($value$plusargs("hold=%d", hold_cycles));
     void'($value$plusargs("slow=%d", slow_every));
     if (slow_every < 1)
@@ -328,18 +591,30 @@ module link_tb;
 
     fork
       begin
-        repeat (WATCHDOG) @(posedge clk);
-        fail($sformatf("watchdog after %0d cycles", WATCHDOG));
+        repeat (watchdog) @(posedge clk);
+        fail($sformatf("watchdog after %0d cycles", watchdog));
         finish_run();
       end
     join_none
 
-    // both resets over four smp_clk periods
+    // Both resets over four smp_clk periods. The queue part releases
+    // smp_rst_n later, so that the core sees a sample restart and sends its
+    // STATUS report for certain (interface specification section 1.3).
     #(4.0 * SMP_PERIOD_NS);
     @(negedge clk);
-    rst_n     = 1'b1;
+    rst_n = 1'b1;
+    if (run_part == "queue")
+      repeat (RESTART_DELAY) @(negedge clk);
     smp_rst_n = 1'b1;
     repeat (20) @(negedge clk);
+
+    if (run_part == "queue") begin
+      queue_part();
+      finish_run();
+    end else if (run_part != "inputs") begin
+      fail($sformatf("no part %s", run_part));
+      finish_run();
+    end
 
     // Jobs back to back with nothing waiting
     part = "jobs";
