@@ -1095,7 +1095,10 @@ word is known, before it is accepted, to take a response entry, a job entry,
 the capture, the PROFILE reader or nothing. A word that the tracker has not
 yet decoded is accepted only if every packet end that it could be can be
 taken, and is otherwise refused once, so a word without tlast waits at most
-two cycles and the parser never waits. The response queue holds the head
+two cycles and the parser never waits. A job's last word is decoded as code
+7 only while no SEARCH or CAPTURE end lies ahead of it in the link, since
+either gives the job a way into the queue once it acts, and it is otherwise
+a job end that waits while the queue is full. The response queue holds the head
 and two entries for ERROR reports. The last word's action comes two cycles
 after its acceptance in place of one, and a WRITE takes effect after four
 (interface sections 1.4 and 3.2). The report link keeps its output

@@ -206,6 +206,7 @@ module srch_cfg_rx #(
   logic       rx_address_bad;
   logic       rx_at_stated;
   logic [6:0] pending_buffer;
+  logic       job_dead_at_rx;
 
   assign rx_opcode      = rx_data[31:24];
   assign rx_length      = rx_data[23:16];
@@ -251,6 +252,11 @@ module srch_cfg_rx #(
     endcase
   end
 
+  // A SEARCH or CAPTURE end ahead of a job's end gives the job a way into
+  // the queue once it acts, so the job end is then classed as a job that may
+  // wait and not as an error.
+  assign job_dead_at_rx = job_dead & ~pending_buffer[C_SEARCH] & ~pending_buffer[C_CAPTURE];
+
   // class of the word in the pin registers and the state after it
   always_comb begin
     rx_class = C_NONE;
@@ -290,7 +296,7 @@ module srch_cfg_rx #(
               rx_class = rx_timing_bad ? C_ERROR : C_CAPTURE;
             end
             K_JOB: begin
-              rx_class = (rx_timing_bad | job_dead) ? C_ERROR : C_JOB;
+              rx_class = (rx_timing_bad | job_dead_at_rx) ? C_ERROR : C_JOB;
             end
             K_PROFILE: begin
               rx_class = C_PROFILE;
@@ -333,6 +339,7 @@ module srch_cfg_rx #(
   logic       two_unseen;
   logic [6:0] pending;
   logic [6:0] blocked;
+  logic       job_dead_unseen;
   logic [3:0] reports_flight;
   logic [3:0] reports_owed;
   logic [1:0] response_queued;
@@ -381,11 +388,14 @@ module srch_cfg_rx #(
   assign reports_owed = reports_flight + 4'(response_queued);
 
   // A READ needs an empty response queue for its snapshot. A job end is an
-  // ERROR while the job cannot be queued.
+  // ERROR while the job cannot be queued, unless a SEARCH or CAPTURE end
+  // ahead of it can still change that.
+  assign job_dead_unseen = job_dead & ~pending[C_SEARCH] & ~pending[C_CAPTURE];
+
   always_comb begin
     blocked            = '0;
     blocked[C_READ]    = (reports_owed != 4'd0);
-    blocked[C_JOB]     = ~job_dead & (~job_space | pending[C_JOB]);
+    blocked[C_JOB]     = ~job_dead_unseen & (~job_space | pending[C_JOB]);
     blocked[C_CAPTURE] = ~cap_free | pending[C_CAPTURE];
     blocked[C_PROFILE] = prof_busy | pending[C_PROFILE];
     blocked[C_ERROR]   = (reports_owed >= 4'(RESPONSE_DEPTH));

@@ -55,7 +55,7 @@ plusargs = ["+test=abort_capture_90", "+test=jobs_first_90", "+test=latch_step_9
 [[extra_bench]]
 top      = "link_tb"
 files    = ["tests/link_tb.sv"]
-plusargs = ["+hold=400 +slow=16"]
+plusargs = ["+hold=400 +slow=16", "+part=queue"]
 
 # Capture start against sample B and the round's capture (make capture-bench
 # runs it alone)
