@@ -21,7 +21,7 @@ packets on two 32-bit AXI4-Stream links.
 The block is built in two revisions in one outline with the same pins, so the
 chip floorplan and the routes to the block do not change between them. The
 figures in these notes come from release 2.0, the 90 MHz grade, whose
-layouts are run r22 for the base revision and run f10 for the final
+layouts are run r23 for the base revision and run f11 for the final
 revision, unless another run is named. Release 1.2, the 75 MHz grade, is
 release 1.1's layout with a change in metal alone (section 2.2), so its
 cells, clock tree, pins and outline are those of release 1.1 (runs r14 and
@@ -51,7 +51,7 @@ Build                       ``make ...``                 ``make ... REVISION=fin
 BUILD register (0x01)       0x00000004                   0x00000104
 VER register bits 15:8      Read as zero                 div_thr, reset 24
 PATH report payload         7 words                      8 words
-Scan chains 1 to 7          2,617 or 2,618 flops (r22)   2,862 or 2,863 flops (f10)
+Scan chains 1 to 7          2,617 or 2,618 flops (r23)   2,862 or 2,863 flops (f11)
 Chip build                  First customer build         Not in the first build
 =========================== ============================ ==============================
 
@@ -174,7 +174,7 @@ shapes 0.3 um wide and 0.8 um deep.
 
 The table below lists every signal pin of both revisions from the final DEFs
 of runs r16 and f06 (release 1.2), whose pins are those of runs r11 and f01
-and of release 2.0's runs r22 and f10 (make pin-check). The position is the
+and of release 2.0's runs r23 and f11 (make pin-check). The position is the
 pin's centre along its edge, in um
 from the die's lower left corner (x on the south edge, y on the west and east
 edges), and the width is its extent along the edge. The table is generated
@@ -190,7 +190,7 @@ holds them to that revision's release 1.1 layout, and the comparison of the
 two revisions is make pin-table, which writes the table above from the final
 DEFs of both and fails where a pin or the die differs. make pin-check
 compares both revisions' final DEFs with that table, and on the layouts of
-runs r22 and f10 all 101 pins and the die equal it. The supply pins are
+runs r23 and f11 all 101 pins and the die equal it. The supply pins are
 described in section 8.
 
 4 Clocks
@@ -203,7 +203,7 @@ restart synchronizer), each bounded by the block's constraints to one clk
 period. The front end may stop smp_clk.
 
 ========= ===== ======================= ============ ==================================
-Clock     Edge  Functional mode         Shift mode   Sinks, base (r22) / final (f10)
+Clock     Edge  Functional mode         Shift mode   Sinks, base (r23) / final (f11)
 ========= ===== ======================= ============ ==================================
 clk       south 11.111 ns (90 MHz)      50 ns        18,321 / 20,038 flops and
                                                      9 SRAM clk0 pins
@@ -222,8 +222,8 @@ from the insertion reports that ``make check-insertion INSERTION_STAGE=route``
 writes for each revision.
 
 ..
-   python3 scripts/insertion_table.py --revision base BASE_ROUTE r22
-      --revision final FINAL_ROUTE f10
+   python3 scripts/insertion_table.py --revision base BASE_ROUTE r23
+      --revision final FINAL_ROUTE f11
    BASE_ROUTE and FINAL_ROUTE are the route folders of the two revisions'
    flow output.
 
@@ -232,26 +232,26 @@ writes for each revision.
 =========== ============ ===== ===================== ===================== =====================
 Revision    Corner       Mode  clk flops             clk SRAM clk0         smp_clk flops
 =========== ============ ===== ===================== ===================== =====================
-base (r22)  ss_100C_1v60 func  2.723 / 3.051 / 2.889 2.760 / 2.909 / 2.849 0.745 / 0.754 / 0.748
-base (r22)  ss_100C_1v60 shift 2.723 / 3.051 / 2.889 2.760 / 2.909 / 2.849 0.745 / 0.754 / 0.748
-base (r22)  tt_025C_1v80 func  1.495 / 1.693 / 1.598 1.516 / 1.581 / 1.559 0.424 / 0.431 / 0.426
-base (r22)  tt_025C_1v80 shift 1.495 / 1.693 / 1.598 1.516 / 1.581 / 1.559 0.424 / 0.431 / 0.426
-base (r22)  ff_n40C_1v95 func  0.997 / 1.137 / 1.078 1.010 / 1.054 / 1.038 0.298 / 0.303 / 0.299
-base (r22)  ff_n40C_1v95 shift 0.997 / 1.137 / 1.078 1.010 / 1.054 / 1.038 0.298 / 0.303 / 0.299
-final (f10) ss_100C_1v60 func  2.518 / 2.993 / 2.780 2.617 / 2.754 / 2.690 0.749 / 0.756 / 0.751
-final (f10) ss_100C_1v60 shift 2.518 / 2.993 / 2.780 2.617 / 2.754 / 2.690 0.749 / 0.756 / 0.751
-final (f10) tt_025C_1v80 func  1.391 / 1.629 / 1.529 1.435 / 1.496 / 1.471 0.428 / 0.433 / 0.430
-final (f10) tt_025C_1v80 shift 1.391 / 1.629 / 1.529 1.435 / 1.496 / 1.471 0.428 / 0.433 / 0.430
-final (f10) ff_n40C_1v95 func  0.933 / 1.099 / 1.025 0.959 / 1.002 / 0.980 0.302 / 0.305 / 0.303
-final (f10) ff_n40C_1v95 shift 0.933 / 1.099 / 1.025 0.959 / 1.002 / 0.980 0.302 / 0.305 / 0.303
+base (r23)  ss_100C_1v60 func  2.784 / 3.151 / 2.926 2.786 / 2.939 / 2.874 0.798 / 0.804 / 0.800
+base (r23)  ss_100C_1v60 shift 2.784 / 3.151 / 2.926 2.786 / 2.939 / 2.874 0.798 / 0.804 / 0.800
+base (r23)  tt_025C_1v80 func  1.534 / 1.734 / 1.620 1.532 / 1.604 / 1.570 0.450 / 0.454 / 0.452
+base (r23)  tt_025C_1v80 shift 1.534 / 1.734 / 1.620 1.532 / 1.604 / 1.570 0.450 / 0.454 / 0.452
+base (r23)  ff_n40C_1v95 func  1.021 / 1.162 / 1.093 1.026 / 1.069 / 1.046 0.310 / 0.313 / 0.311
+base (r23)  ff_n40C_1v95 shift 1.021 / 1.162 / 1.093 1.026 / 1.069 / 1.046 0.310 / 0.313 / 0.311
+final (f11) ss_100C_1v60 func  2.632 / 3.084 / 2.818 2.670 / 2.791 / 2.760 0.699 / 0.706 / 0.702
+final (f11) ss_100C_1v60 shift 2.632 / 3.084 / 2.818 2.670 / 2.791 / 2.760 0.699 / 0.706 / 0.702
+final (f11) tt_025C_1v80 func  1.436 / 1.647 / 1.541 1.452 / 1.540 / 1.498 0.405 / 0.409 / 0.407
+final (f11) tt_025C_1v80 shift 1.436 / 1.647 / 1.541 1.452 / 1.540 / 1.498 0.405 / 0.409 / 0.407
+final (f11) ff_n40C_1v95 func  0.934 / 1.084 / 1.018 0.947 / 1.023 / 0.978 0.282 / 0.286 / 0.284
+final (f11) ff_n40C_1v95 shift 0.934 / 1.084 / 1.018 0.947 / 1.023 / 0.978 0.282 / 0.286 / 0.284
 =========== ============ ===== ===================== ===================== =====================
 
-The latest arrival, 3.051 ns to the base's clk flops at ss_100C_1v60 in run
-r22, stays under the cap, and the final revision's latest is 2.993 ns. The
+The latest arrival, 3.151 ns to the base's clk flops at ss_100C_1v60 in run
+r23, stays under the cap, and the final revision's latest is 3.084 ns. The
 routed layouts are extracted with the kit's max RC rules at ss_100C_1v60,
 nominal at tt_025C_1v80 and min at ff_n40C_1v95. The two modes give equal
 figures, as both time the same tree. The trees of the two revisions are
-built apart, so their arrivals differ by up to 0.21 ns at the slow corner.
+built apart, so their arrivals differ by up to 0.15 ns at the slow corner.
 
 5 Port budgets
 ==============
@@ -324,10 +324,10 @@ Both clocks shift at 50 ns (20 MHz).
 The chains are stitched by placement in each layout, so their order and
 lengths differ between the revisions, and each revision needs patterns of its
 own netlist. The table below gives the chain lengths in flops from the
-floorplan checks of runs r22 and f10.
+floorplan checks of runs r23 and f11.
 
 ====== ======== ============== ==============
-Chain  Clock    Base (r22)     Final (f10)
+Chain  Clock    Base (r23)     Final (f11)
 ====== ======== ============== ==============
 0      smp_clk  100            100
 1      clk      2,617          2,862
@@ -343,8 +343,8 @@ Total           18,421         20,138
 8 Power
 =======
 
-The workload's power at tt_025C_1v80 is 78.7 mW for the base (run r22) and
-82.4 mW for the final revision (run f10), against 90.6 and 93.0 mW allowed.
+The workload's power at tt_025C_1v80 is 78.6 mW for the base (run r23) and
+85.0 mW for the final revision (run f11), against 90.6 and 93.0 mW allowed.
 Each SRAM is taken at the power that its Liberty view gives for its clk0
 activity in the run plus 3.0 mW that the specification adds for each macro,
 28.3 mW for the nine in the base. That is more current for the IR check
@@ -355,14 +355,14 @@ grid. They run east to west over the whole core, macros included, and are
 1.6 um wide. VDD has 61 straps and VSS 62, each net at a pitch of 27.2 um,
 interleaved. The SRAM rings
 (vccd1, vssd1) join VPWR and VGND through them. The straps are the same in
-the final DEFs of runs r22 and f10.
+the final DEFs of runs r23 and f11.
 
 The static IR drop inside the block must stay within 3% per rail (54 mV at
 1.8 V). Sign-off feeds each strap only at its west and east ends, 1.0 um
 inside them (x of 4.68 and 2,702.88 um), with 122 feed points on VDD and 124
 on VSS, because the chip grid enters the block there. The chip grid must
 therefore connect to both ends of every strap. Fed this way, the worst drop
-was 0.23% in run r22 and 0.23% in run f10.
+was 0.22% in run r23 and 0.25% in run f11.
 
 8.1 Estimates
 -------------
@@ -412,7 +412,7 @@ clock. One file per mode and corner is needed, because no single smp_clk
 register of the base lies within 5 ps of the mean at all three corners. make
 handoff then times every port with the project's and the hand-off SDCs at
 each corner and mode, and fails if their slacks differ by more than 5 ps. On
-the layouts of runs r22 and f10 every difference was 0.00 ps. The Liberty models
+the layouts of runs r23 and f11 every difference was 0.00 ps. The Liberty models
 are made from the functional constraints without driving cells, since a
 model would count the driver into every arc.
 

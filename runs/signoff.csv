@@ -19,20 +19,20 @@ srch,wire_length_um,3.02519e+06
 srch_90,bench_desp_per_gen,4
 srch_90,bench_group_cycles,1615
 srch_90,bench_path_cycles,6565
-srch_90,cell_area_um2,844520
+srch_90,cell_area_um2,847889
 srch_90,core_area_um2,4.53158e+06
 srch_90,die_area_um2,4.55866e+06
 srch_90,excepted_endpoints,88
 srch_90,exceptions,12
-srch_90,hold_slack_ns,0.112638
+srch_90,hold_slack_ns,0.120909
 srch_90,max_delays_ns,11.111
 srch_90,path_cycles_at_8,3282.5
 srch_90,period_ns,11.111
-srch_90,power_mw,78.6914
-srch_90,setup_slack_ns,0.300711
-srch_90,synth_cells,49925
+srch_90,power_mw,78.6198
+srch_90,setup_slack_ns,0.576921
+srch_90,synth_cells,49922
 srch_90,timed_endpoints,87124
-srch_90,wire_length_um,2.72626e+06
+srch_90,wire_length_um,2.74973e+06
 srch_final,bench_antenna2_false_flags,0
 srch_final,bench_antenna2_missed_flags,0
 srch_final,bench_antenna2_offset_max_db,10.26
@@ -61,17 +61,17 @@ srch_final_90,bench_antenna2_offset_min_db,9.3
 srch_final_90,bench_desp_per_gen,4
 srch_final_90,bench_group_cycles,1615
 srch_final_90,bench_path_cycles,6566
-srch_final_90,cell_area_um2,920417
+srch_final_90,cell_area_um2,922968
 srch_final_90,core_area_um2,4.53158e+06
 srch_final_90,die_area_um2,4.55866e+06
 srch_final_90,excepted_endpoints,88
 srch_final_90,exceptions,12
-srch_final_90,hold_slack_ns,0.102741
+srch_final_90,hold_slack_ns,0.097723
 srch_final_90,max_delays_ns,11.111
 srch_final_90,path_cycles_at_8,3283
 srch_final_90,period_ns,11.111
-srch_final_90,power_mw,82.4343
-srch_final_90,setup_slack_ns,1.01791
-srch_final_90,synth_cells,55104
+srch_final_90,power_mw,84.9751
+srch_final_90,setup_slack_ns,0.952083
+srch_final_90,synth_cells,54485
 srch_final_90,timed_endpoints,94228
-srch_final_90,wire_length_um,2.93064e+06
+srch_final_90,wire_length_um,2.94395e+06
