@@ -104,7 +104,7 @@ bench-locked: $(DESIGN_READY)
 # Cases of the grade alone on the testbench, the configuration link's
 # acceptance testbench and the capture timing testbench, each run from a
 # description that make writes into the build folder
-FAULT_CASES   = abort_capture jobs_first latch_step capture_zero capture_one
+FAULT_CASES   = abort_capture jobs_first latch_step capture_zero capture_one code_groups_low code_groups_high
 FAULT_PREFIX  = $(BUILD)/$(if $(filter final,$(REVISION)),final/)
 FAULT_CONFIG  = signoff/srch$(if $(filter final,$(REVISION)),_final)_faults_90.toml
 FAULT_SOURCE  = $(if $(filter final,$(REVISION)),$(ECO_DESIGN),design.json)
@@ -139,6 +139,48 @@ capture-bench: $(DESIGN_READY)
 	$(SIGNOFF) run $(FAULT_CONFIG) -D bench=capture -j $(JOBS) --only design,bench --out $(BUILD)/signoff/$(OUT_PREFIX)capture_bench
 
 interface-tests: bench-faults link-bench capture-bench
+
+# Single-entry changes of the SSC allocation table that no STEP2 report of
+# the code-group cases shows, from the cases and the reference model alone.
+# The second target gives the first case alone, which decodes only groups 0
+# to 31, where the count must not be zero.
+GROUP_CASES = tests/cases/code_groups_low$(GRADE_SUFFIX) tests/cases/code_groups_high$(GRADE_SUFFIX)
+
+.PHONY: table-faults table-faults-fails
+table-faults:
+	$(PYTHON) scripts/table_faults.py $(GROUP_CASES)
+
+table-faults-fails:
+	! $(PYTHON) scripts/table_faults.py $(firstword $(GROUP_CASES)) > $(BUILD)/table_faults_fails.txt
+	@grep "^TABLE FAULTS FAIL" $(BUILD)/table_faults_fails.txt
+	@echo "the check failed on the groups 0 to 31 alone, as it must"
+
+# The code-group cases on a copy of the comma-free decoder whose SSC table
+# gives group 58 the SSC number 10 in slot 9 (9 in TS 25.213 Table 4): the
+# case that decodes group 58 must fail, and the one that decodes groups 0 to
+# 31 must pass. The edit stops the target if line 83 no longer holds the row.
+GROUPS_SPOILED = $(BUILD)/groups_spoiled
+GROUPS_ROW     = '{ 5, 10, 10, 12,  8, 11,  9,  7,  8,  9,  5, 12,  6,  7,  6},
+
+.PHONY: code-groups-fails
+code-groups-fails:
+	rm -rf $(GROUPS_SPOILED) $(BUILD)/signoff/groups_spoiled
+	mkdir -p $(GROUPS_SPOILED)
+	$(PYTHON) -c "import sys; text = open('rtl/srch_cfd.sv').read().split('\n'); \
+	  row = \"    $(GROUPS_ROW)\"; \
+	  sys.exit('line 83 of rtl/srch_cfd.sv is not the row of group 58') if text[82] != row else None; \
+	  text[82] = row.replace(' 8,  9,  5', ' 8, 10,  5'); \
+	  open(sys.argv[1], 'w').write('\n'.join(text))" $(GROUPS_SPOILED)/srch_cfd.sv
+	! diff -q rtl/srch_cfd.sv $(GROUPS_SPOILED)/srch_cfd.sv > /dev/null
+	$(PYTHON) -c "import json, sys; design = json.load(open('design.json')); \
+	  design['files'] = [sys.argv[2] if name == 'rtl/srch_cfd.sv' else name for name in design['files']]; \
+	  design['bench']['plusargs'] = ['+test=code_groups_low$(GRADE_SUFFIX)', '+test=code_groups_high$(GRADE_SUFFIX)']; \
+	  json.dump(design, open(sys.argv[1], 'w'), indent=2)" $(BUILD)/design_groups_spoiled.json $(GROUPS_SPOILED)/srch_cfd.sv
+	! $(SIGNOFF) run $(FAULT_CONFIG) -D bench=groups_spoiled -j $(JOBS) --only design,bench \
+	  --out $(BUILD)/signoff/groups_spoiled > $(GROUPS_SPOILED)/signoff.log 2>&1
+	@grep -q "^BENCH PASS" $(BUILD)/signoff/groups_spoiled/bench/run.test=code_groups_low$(GRADE_SUFFIX).log
+	@grep "^BENCH FAIL" $(BUILD)/signoff/groups_spoiled/bench/run.test=code_groups_high$(GRADE_SUFFIX).log
+	@echo "code_groups_high$(GRADE_SUFFIX) failed on the spoiled table and code_groups_low$(GRADE_SUFFIX) passed, as they must"
 
 interface-tests-final:
 	$(MAKE) --no-print-directory interface-tests REVISION=final
@@ -195,7 +237,7 @@ assertion-fails-fail: $(DESIGN_READY)
 	@echo "the check failed on both edits that keep their rule, as it must"
 
 # Continuous integration: function, placement flow, equivalence and early checks
-ci: model-test interface-tests function assertion-fails ci-flow equivalence early check-floorplan check-floorplan-fails \
+ci: model-test interface-tests table-faults table-faults-fails function assertion-fails ci-flow equivalence early check-floorplan check-floorplan-fails \
     function-final interface-tests-final
 
 # Short four-state run: the bench fails if a control output is unknown

@@ -1084,6 +1084,88 @@ def capture_one(dpg):
     return case
 
 
+# Code groups decoded by the cases code_groups_low and code_groups_high
+GROUPS_PER_ROUND = search.CANDIDATES
+GROUP_ROUNDS = 4
+
+
+def code_groups(name, seed, first_group, dpg):
+    """Search rounds whose eight cells each belong to another code group.
+
+    Over its four rounds the case decodes 32 code groups from first_group on,
+    one cell of each group, so that every row of the SSC allocation table
+    is the winning hypothesis of one candidate and its metric is compared in
+    a STEP2 report. Each round is aborted while its first dwell runs.
+    """
+    groups = list(range(first_group, first_group + GROUPS_PER_ROUND * GROUP_ROUNDS))
+    case = Case(name, dpg, seed, "Search rounds that decode code groups %d to %d" % (groups[0], groups[-1]),
+                SEARCH_SMP)
+    rng = np.random.default_rng(seed)
+    rounds = []
+    for r in range(GROUP_ROUNDS):
+        members = groups[r::GROUP_ROUNDS]
+        # one cell per group, 640 half-chips apart within the slot, each in
+        # a frame slot of its own draw, so that the decoded shifts vary
+        offsets = [640 * k + 2 * int(rng.integers(8, 300)) for k in range(GROUPS_PER_ROUND)]
+        slots = rng.integers(0, 15, size=GROUPS_PER_ROUND)
+        cells = [dl.Cell(8 * g + g % 8, SLOT_SAMPLES * int(t) + o, cpich=0.45, psc=0.8, ssc=0.8)
+                 for g, o, t in zip(members, offsets, slots)]
+        rounds.append(cells)
+
+    case.segment(rounds[0], noise=1.0)
+    case.samples(400)
+    tags = []
+    for r, cells in enumerate(rounds):
+        # the cells change after the last round's host capture, so that
+        # every capture holds the cells of one round
+        case.cells = cells
+        tag = case.search_round("SEARCH of round %d" % (r + 1))
+        tags.append(tag)
+        step1 = next_sample(case.n + 2, 510)
+        step2 = next_sample(step1 + SLOT_SAMPLES, 0)
+        step2_end = search.step2_end(step2, [c.timing % SLOT_SAMPLES // 2 for c in cells], 1)
+        case.samples_to(step2_end + lines(120000, case.smp) + 100)
+        decoded_early, decoded_late = case.ready_lines(srch.RPT_STEP2, tag)
+
+        # A host capture across the decode of both corners holds the round's
+        # first dwell until it completes, and the ABORT then meets that dwell
+        # at every corner (as in the case search).
+        capture_end = int(decoded_late) + 400
+        capture_start = capture_end - search.CAPTURE_SIZE
+        case.require(capture_start < decoded_early - 300, "capture does not cover the decode")
+        case.require(capture_start - 2000 > step2 + search.CAPTURE_SIZE, "CAPTURE sent before the round's own")
+        case.capture(capture_start % FRAME_SAMPLES, "CAPTURE across the decode of round %d" % (r + 1),
+                     capture_start - 2000)
+        case.samples_to(capture_end + 60)
+        case.abort("ABORT of round %d while its first dwell runs" % (r + 1))
+        case.samples(100)
+    case.finish()
+
+    errors = case.results(srch.RPT_ERROR)
+    case.require(not errors, "ERROR reports %s" % [r.payload for r in errors])
+    step2_reports = case.results(srch.RPT_STEP2)
+    case.require([r.tag for r in step2_reports] == tags, "STEP2 tags %s" % [r.tag for r in step2_reports])
+    decoded = []
+    for r, (cells, step2_report) in enumerate(zip(rounds, step2_reports)):
+        found = sorted(((word >> 26) & 0x3F, word & 0x3FFFF) for word in step2_report.payload[0::2])
+        wanted = sorted((c.group, c.timing) for c in cells)
+        case.require(found == wanted, "round %d decoded %s, not %s" % (r + 1, found, wanted))
+        decoded += [g for g, _ in found]
+    case.require(sorted(decoded) == groups, "groups decoded %s" % sorted(decoded))
+    case.require(not case.results(srch.RPT_DONE), "an aborted round sent DONE")
+    verified = [r.tag for r in case.results(srch.RPT_VERIFY)]
+    case.require(verified == tags, "VERIFY reports of tags %s" % verified)
+    return case
+
+
+def code_groups_low(dpg):
+    return code_groups("code_groups_low", 27, 0, dpg)
+
+
+def code_groups_high(dpg):
+    return code_groups("code_groups_high", 28, 32, dpg)
+
+
 BUILDERS = {
     "workload": workload,
     "search": search_case,
@@ -1110,6 +1192,8 @@ GRADE_BUILDERS = {
     "latch_step": latch_step,
     "capture_zero": capture_zero,
     "capture_one": capture_one,
+    "code_groups_low": code_groups_low,
+    "code_groups_high": code_groups_high,
 }
 
 
@@ -1439,9 +1523,9 @@ a dwell was dispatched after its stall.
 ==================================
 
 The cases below are written only with ``--suffix``, so that the set at
-13.333 ns stays as it is. Each one checks rules of the interface
-specification on ABORT, the job queue, round settings or the start of a
-capture.
+13.333 ns stays as it is. Each of the first five checks rules of the
+interface specification on ABORT, the job queue, round settings or the start
+of a capture, and the last two check the decode of every code group.
 
 * abort_capture{suffix}: a capture that makes the buffer valid, then a CAPTURE
   at TIME + 400 and an ABORT once 2,500 of its samples are in. The capture
@@ -1468,6 +1552,15 @@ capture.
 * capture_one{suffix}: a CAPTURE at hc 1 accepted before the first sample
   after the power-on reset. The capture must start with the second sample,
   whose hc is 1.
+* code_groups_low{suffix} and code_groups_high{suffix}: four search rounds
+  each with the reset settings, whose eight single-path cells belong to eight
+  code groups, 640 half-chips apart in the slot and each in a frame slot of
+  its own draw. Over the two cases every code group from 0 to 63 is decoded
+  once, so that each row of the SSC allocation table (3GPP TS 25.213, Table
+  4) is the winning hypothesis of one candidate, and its group, shift,
+  timing and metric are compared in a STEP2 report. A host CAPTURE runs
+  across each round's decode, and an ABORT meets the round's first dwell,
+  which sends its VERIFY report. The samples come at 112 ns.
 
 The model decides the following for these cases.
 

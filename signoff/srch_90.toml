@@ -50,7 +50,7 @@ reason = "The SRAM Liberty sets 0.04 ns on its address and mask pins, which no s
 top      = "srch_tb"
 files    = ["tb/srch_tb.sv"]
 plusargs = ["+test=abort_capture_90", "+test=jobs_first_90", "+test=latch_step_90", "+test=capture_zero_90",
-            "+test=capture_one_90"]
+            "+test=capture_one_90", "+test=code_groups_low_90", "+test=code_groups_high_90"]
 
 [[extra_bench]]
 top      = "link_tb"

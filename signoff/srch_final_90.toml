@@ -53,7 +53,7 @@ top      = "srch_tb"
 files    = ["build/final/tree/tb/srch_tb.sv"]
 defines  = ['SRCH_CASES="build/final/tree/tests/cases/"']
 plusargs = ["+test=abort_capture_90", "+test=jobs_first_90", "+test=latch_step_90", "+test=capture_zero_90",
-            "+test=capture_one_90"]
+            "+test=capture_one_90", "+test=code_groups_low_90", "+test=code_groups_high_90"]
 
 [[extra_bench]]
 top      = "link_tb"
