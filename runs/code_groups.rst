@@ -128,3 +128,12 @@ the case search does the same. The model was not changed.
 Table changes were run on the RTL for the one entry above only. The cases
 decode one cell per group, each at one shift, and use one SSC frame and the
 reset ssc_shift.
+
+7 Sign-off
+==========
+
+With both cases among the extra benches, one make signoff with --record in
+a clean clone of commit 32b1185 gave SIGNOFF PASS on both revisions (runs
+r24 and f12, run record r24_signoff), with coverage of 98.3% and 97.4% on
+the base and 98.5% and 97.6% on the final revision, and the same mutant
+survivors.

@@ -39,3 +39,5 @@ r22_load_repair,base,2026-12-26,final (SRAM outputs buffered after routing; make
 f10_load_repair,final,2026-12-26,final (layout of f09; make signoff with --record; SIGNOFF PASS),1.02,0.00,0.10,0,0,950965,89268,7308316
 r23_link_queue,base,2026-12-27,final (job end behind a SEARCH mended; make signoff with --record; SIGNOFF PASS),0.58,0.00,0.12,0,0,878437,83317,9b317df
 f11_link_queue,final,2026-12-27,final (job end behind a SEARCH mended; make signoff with --record; SIGNOFF PASS),0.95,0.00,0.10,0,0,953516,89413,9b317df
+r24_code_groups,base,2026-12-27,final (code-group cases as extra benches; same layout as r23; make signoff with --record; SIGNOFF PASS),0.58,0.00,0.12,0,0,878437,83317,32b1185
+f12_code_groups,final,2026-12-27,final (code-group cases as extra benches; same layout as f11; make signoff with --record; SIGNOFF PASS),0.95,0.00,0.10,0,0,953516,89413,32b1185
